@@ -112,9 +112,11 @@ Each is seen to fail on a bad input in ``make checks-self-test`` or
   leaves ``host_pause`` and ``host_error`` unknown.
 * ``scripts/current_density.py``: every supply segment of sign-off's
   ``ir/NET.current.csv`` against the technology LEF's DCCURRENTDENSITY; bad
-  input: a TopMetal2 segment over its limit. On run r06 it failed before
-  judging: 56,937 of 1,075,345 segments (Metal1 pieces of 0.2 um at the
-  core's edge among them) lie on no supply shape that it reads from the
-  database, so the current density of the chip is not judged yet.
+  input: a TopMetal2 segment over its limit. It reads every supply shape of
+  the database, the supply pins of standard cells included: the solver joins
+  each cell's pin to its rail by a short slanted segment, and on run r06 the
+  script, which then skipped those pins, failed with 56,937 of 1,075,345
+  segments on no shape. With the pins read, the same files of run r06 pass
+  at a worst ratio of 0.200 (Metal1, 0.20 mA/um against 1 mA/um).
 * ``scripts/utilization.tcl``: cells and macros over the core at the start;
   bad input: a target of 60%.

@@ -147,4 +147,9 @@ The project's own checks on the final database, in the same run:
   segments 0.2 um long at the core's west edge (363.69 to 363.855 um), so it
   judged no segment's density. Its own bad case still fails as it must; the
   matching of segments to shapes needs mending before the check can speak
-  for this chip.
+  for this chip. Addendum: those rows join standard cells' supply pins to
+  their rails, and the script skipped standard cells' pins. With them read,
+  ``python3 scripts/current_density.py build/signoff/woodchuck/ir`` on this
+  run's files passes: every segment placed, worst ratio 0.200 (Metal1, VSS,
+  0.20 mA/um against 1 mA/um, at 1761.23,1239.48 um); vias at most 0.016 of
+  their limit per cut, TopMetal2 0.065.

@@ -22,7 +22,9 @@ TOLERANCE_UM = 0.001
 VIA_REACH_UM = 5.0
 
 # Supply shapes of the layout, in um: wires, ports, the metal of every via,
-# pin shapes of macros, pads and bond pads, and each via with its layers and cut count.
+# pin shapes of every cell (the solver joins a cell's supply pin to its rail by a
+# short slanted segment; run r06 had 56,937 such rows), macros, pads and bond
+# pads, and each via with its layers and cut count.
 SHAPES_TCL = r"""
 if {[file extension $::env(CURRENT_DENSITY_LAYOUT)] eq ".def"} {
   read_lef $::env(CURRENT_DENSITY_LEF)
@@ -76,9 +78,6 @@ foreach name $::env(CURRENT_DENSITY_NETS) {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     set master [$inst getMaster]
-    if {[string match CORE* [$master getType]]} {
-      continue
-    }
     set place [list [$inst getOrient] {*}[um [list [[$inst getBBox] xMin] [[$inst getBBox] yMin] [$master getWidth] \
       [$master getHeight]]]]
     foreach mpin [[$iterm getMTerm] getMPins] {
