@@ -17,7 +17,8 @@ ORFS_STAGE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
              DESIGN_CONFIG=$(abspath flow/config.mk) NUM_CORES=8
 ECO_STAGE  = $(ORFS_STAGE) FLOW_VARIANT=eco
 ECO_SCRIPTS = flow/scripts/eco_extract.tcl flow/scripts/eco_timing.tcl \
-              flow/scripts/eco_parasitics.tcl flow/scripts/eco_clock.tcl
+              flow/scripts/eco_parasitics.tcl flow/scripts/eco_clock.tcl \
+              flow/scripts/eco_detour.tcl
 
 # Core keep-out in die coordinates, for the fill
 CORE_ORIGIN = 362.88
@@ -40,9 +41,12 @@ $(RESULTS)/5_route.odb:
 # registers under the scan capture constraints, where every tree runs from
 # core_clk. Then the flow's finish stage and GDS in the ECO variant; the do-
 # targets take the ECO's 5_route.odb as it stands.
-# On run r06's routed database one functional round met setup at slow
-# (+0.06 ns); the capture round repairs hold between registers in every tree.
-ECO_PASSES = func capture
+# Two functional rounds: the second repairs, on extracted wires, what the
+# first round's buffers and sizes, planned on placement estimates, left over
+# (run r06, one functional round: recovery -0.044 ns behind a new buffer that
+# drove 277 fF, and slew and capacitance misses on detoured nets); the
+# capture round repairs hold between registers in every tree.
+ECO_PASSES = func func capture
 $(ECO_RESULTS)/5_route.odb: $(RESULTS)/5_route.odb $(ECO_SCRIPTS) constraints/woodchuck_capture.sdc
 	rm -rf $(ECO_RESULTS) $(ECO_LOGS)
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)

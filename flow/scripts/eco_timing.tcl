@@ -8,8 +8,9 @@
 #   1. read the extraction of eco_extract.tcl for every corner;
 #   2. clock nets whose sinks exceed the clock slew target get a buffer next
 #      to the far sinks;
-#   3. repair_design (slew, capacitance, fanout), repair_timing for setup,
-#      then for hold;
+#   3. each net over a slew or capacitance limit on its extracted wire is
+#      repaired alone for its detour (eco_detour.tcl), then repair_timing
+#      for setup, then for hold;
 #   4. only new and resized cells are legalised, every other cell stays
 #      locked where it is;
 #   5. the wires of every net whose pins were added, moved or resized are
@@ -22,6 +23,7 @@ utl::set_metrics_stage "eco__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_SCRIPTS)/eco_parasitics.tcl
 source $::env(FLOW_SCRIPTS)/eco_clock.tcl
+source $::env(FLOW_SCRIPTS)/eco_detour.tcl
 # ECO_MODE func repairs under the functional constraints; capture repairs
 # hold alone under the scan capture constraints, in which every tree runs
 # from core_clk, so that paths between the trees (the FIFOs' words and
@@ -67,8 +69,11 @@ set_false_path -to [get_ports {drop_d[*] drop_valid}]
 # Margins of the repair
 set eco_setup_margin 0.15
 set eco_hold_margin  0.10
-set eco_slew_margin  15
-set eco_cap_margin   15
+# Least margin of slew and capacitance in the repair of eco_detour.tcl. With
+# 15% a trial's first round left three nets that were over by 3% and whose
+# wire did not detour (lane 1's error_write among them) as they were: the
+# estimate of their slew was more than 15% under the extracted one.
+set eco_slew_margin  30
 
 proc eco_log {msg} {
   utl::info FLW 970 $msg
@@ -138,16 +143,28 @@ if {$gate_moves + $clock_buffers + $macro_buffers > 0} {
 # r06 (RSZ-0074, a net whose stored or fresh global route missed some of its
 # pins), once in a second round and once in a first round routed afresh.
 estimate_parasitics -placement
+set estimated_caps [eco_estimated_wire_caps typ]
 eco_read_corner_spefs $::env(RESULTS_DIR)/5_eco_in
 worst_slacks "extracted, before the ECO"
 report_check_types -max_slew -max_capacitance -violators > $reports/eco_electrical_before_$round.rpt
 
 
-# Electrical and timing repair
+# Electrical and timing repair. Each net over a slew or capacitance limit on
+# its extracted wires is repaired alone for its own detour (eco_detour.tcl).
+# repair_design is not run: it counts antenna diodes as fanout, and split
+# nets of eight loads and a diode on placement estimates (run r06: the buffer
+# fanout15774 that drove 277 fF on the core reset's recovery path; a trial
+# second round: 5 such nets and a setup estimate from -0.21 to -1.43 ns),
+# while sign-off counts no diode as fanout. Setup repair keeps the buffers
+# and gates that the routed wires join: removing a buffer or cloning a gate
+# joins or splits routed nets, which the repair can only judge by placement
+# estimates.
 if {$mode eq "func"} {
-  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-  worst_slacks "after repair_design"
-  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_last_gasp
+  eco_detour_repair $reports/eco_electrical_before_$round.rpt $estimated_caps typ \
+    $eco_slew_margin
+  worst_slacks "after the repair of detoured nets"
+  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_last_gasp \
+    -skip_buffer_removal -skip_gate_cloning
   worst_slacks "after setup repair"
 }
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0.0
