@@ -74,3 +74,21 @@ over the core.
      - 0 (sign-off)
      - 0.742 (58%)
      - `r06 <r06_release.rst>`_
+   * - r07
+     - r06 again, one uninterrupted ``make signoff`` from a clean checkout
+     - +0.15 (recovery -0.04)
+     - -0.27 (recovery)
+     - +0.09 (fast)
+     - 0
+     - 0 (sign-off)
+     - 0.742 (58%)
+     - `r07 <r07_release.rst>`_
+   * - r08
+     - ECO trials on r06's routed database: repair of detoured nets
+     - +0.17 (ECO's extraction)
+     - not measured
+     - +0.085 (fast)
+     - not rerun
+     - not run
+     - not measured
+     - `r08 <r08_detour_eco.rst>`_

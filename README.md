@@ -7,44 +7,46 @@ pixel at 115 MHz, and the codes leave on a 16-bit port to the printhead
 driver. Each lane sits against its three SRAMs (error line, decision line and
 overlap table). The chip is one flat level with an 80-pad ring.
 
-![routed chip](runs/r06_route.png)
+![routed chip](runs/r07_route.png)
 
 ## Status
 
 The chip is routed, repaired on its routed parasitics by a scripted ECO, and
-streamed to GDS with seal ring and fill (run r06, `make signoff` in a clean
-checkout; its ECO stage stopped once and was run again in the same checkout
-after the fix, as its record says). It is not signed off:
+streamed to GDS with seal ring and fill (run r07: one uninterrupted
+`make signoff` in a clean checkout of commit 054b3af, whose figures equal
+those of run r06). It is not signed off:
 setup and hold are met in every mode and at every corner, but the recovery
 of the core reset into the parser misses by 0.044 ns at slow, 49 pins break
-the slew limit and 22 the capacitance limit (all on buffers of the timing
-ECO), and the routing check counts the ports on the bond pads
-(a `tool:` row). DRC and LVS are clean. Of the project's own checks, the
-supply current-density script could not place 5% of sign-off's supply
-segments on the database's shapes and judged none (run r06); the others
-pass.
+the slew limit and 22 the capacitance limit (all on nets that the timing
+ECO's buffers drive over detours around the SRAM rows), and the routing
+check counts the ports on the bond pads (a `tool:` row). DRC and LVS are
+clean. The project's own checks pass on run r07's results, the supply
+current density with the script of commit 7766b61 (worst 0.200 of the
+limit); the script of commit 054b3af had failed to place 5% of the supply
+segments. The ECO of the current commit repairs the slew, capacitance and
+recovery misses on a trial (record r08).
 Every open item is in `signoff/pending` with its figure and cause. The RTL is
 frozen at commit e2f5f93 (see below). The figures name the run or check that
 made them.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock at slow, with 5% OCV | 115 MHz (8.695 ns) | setup WNS +0.153 ns; recovery -0.044 ns on 8 endpoints | sign-off of run r06 |
-| hold, every mode and corner | met | worst +0.092 ns (fast) | sign-off of run r06 |
-| pixel input window, drop output budget | 1.0 to 4.0 ns in, 3.5 / 1.0 ns out | met; drop outputs +0.54 ns setup, +2.79 ns hold | sign-off of run r06 |
-| clock slew at the registers | 150 ps at typical | met | sign-off of run r06 |
-| slew and capacitance limits | met | 49 slew and 22 capacitance pins over at slow (open) | sign-off of run r06 |
+| core clock at slow, with 5% OCV | 115 MHz (8.695 ns) | setup WNS +0.153 ns; recovery -0.044 ns on 8 endpoints | sign-off of run r07 |
+| hold, every mode and corner | met | worst +0.092 ns (fast) | sign-off of run r07 |
+| pixel input window, drop output budget | 1.0 to 4.0 ns in, 3.5 / 1.0 ns out | met; drop outputs +0.54 ns setup, +2.79 ns hold | sign-off of run r07 |
+| clock slew at the registers | 150 ps at typical | met | sign-off of run r07 |
+| slew and capacitance limits | met | 49 slew and 22 capacitance pins over at slow (open) | sign-off of run r07 |
 | pixel input rate of the workload | at least 99 Mpixel/s | 99.9 Mpixel/s | bench run `test=workload` |
-| starting utilization | 53% | 53.0% (58.1% routed) | floorplan check, run r01; sign-off of run r06 |
-| cells | about 30,000 planned, 60,000 ceiling | 27,140 logic cells at synthesis, 38,584 placed | sign-off of run r06 |
-| static IR drop per rail | 3% | 0.26% VDD, 0.24% VSS | sign-off of run r06 |
-| power at the typical corner | | 94.7 mW | sign-off of run r06 |
-| routing | Metal1 to Metal5, no violation | 0 router violations, no signal wire above Metal5; 60 ports on the bond pads counted on TopMetal2 (`tool:` row) | sign-off and floorplan check of run r06 |
+| starting utilization | 53% | 53.0% (58.1% routed) | floorplan check, run r01; sign-off of run r07 |
+| cells | about 30,000 planned, 60,000 ceiling | 27,140 logic cells at synthesis, 38,584 placed | sign-off of run r07 |
+| static IR drop per rail | 3% | 0.26% VDD, 0.24% VSS | sign-off of run r07 |
+| power at the typical corner | | 94.7 mW | sign-off of run r07 |
+| routing | Metal1 to Metal5, no violation | 0 router violations, no signal wire above Metal5; 60 ports on the bond pads counted on TopMetal2 (`tool:` row) | sign-off and floorplan check of run r07 |
 | keep-out 250 x 250 um south-east | no cells, no Metal1 to Metal4, no fill | met | floorplan check, fill script |
-| DRC, LVS | clean | clean (SRAMs and pads black boxes to the deck) | sign-off of run r06 |
+| DRC, LVS | clean | clean (SRAMs and pads black boxes to the deck) | sign-off of run r07 |
 
 The core is 1,814.40 um square at (362.88, 362.88) um and the die 2,540 um
-square (run r06).
+square (runs r06 and r07).
 
 ## RTL freeze
 
@@ -66,8 +68,11 @@ testbench alone and `make place` the flow to placement.
 
 `make signoff` rebuilds the chip from a clean build folder: the flow to
 detailed routing (variant `base`), the timing ECO on the routed database
-(variant `eco`, `make eco`: extraction as sign-off reads it, then a
-functional and a capture round of repair and incremental routing), the
+(variant `eco`, `make eco`: extraction as sign-off reads it, then two
+functional rounds and a capture round of repair and incremental routing;
+each functional round repairs the nets over a slew or capacitance limit on
+their extracted wires one by one, for their detour around the SRAM rows),
+the
 flow's finish stage, the GDS with seal ring and fill, then `signoff run
 signoff/woodchuck.toml --record` and the project's own checks (scan shift
 simulation, four-state simulation, supply current density, utilization, and
