@@ -95,3 +95,12 @@ The three pins left were over by 3% or less, on nets that do not detour
 (lane 1's ``error_write`` at a detour of 1.00); their estimated slew was
 more than 15% under the extracted one, so the repair found nothing to do.
 The ECO's least margin is now 30%.
+
+Sign-off's timing groups on trial 2's finished database (``signoff run
+signoff/woodchuck.toml --only slack,clocks,electrical -j 4``, the finish
+stage and GDS of the trial without seal ring and fill, with run r06's
+pending list in place): setup +0.168 ns at slow, hold +0.085 ns at fast,
+recovery met (its pending row now stale), clock slew met, no capacitance
+violation, and slew over at slow on the three pins above only (lane 1's E
+``A_WEN`` 0.623 ns, lane 3's T ``A_DIN[7]`` 0.605 ns, against 0.595 ns);
+none at typical or fast.
