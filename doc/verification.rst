@@ -117,6 +117,7 @@ Each is seen to fail on a bad input in ``make checks-self-test`` or
   each cell's pin to its rail by a short slanted segment, and on run r06 the
   script, which then skipped those pins, failed with 56,937 of 1,075,345
   segments on no shape. With the pins read, the same files of run r06 pass
-  at a worst ratio of 0.200 (Metal1, 0.20 mA/um against 1 mA/um).
+  at a worst ratio of 0.200 (Metal1, 0.20 mA/um against 1 mA/um), and run
+  r09's at 0.197.
 * ``scripts/utilization.tcl``: cells and macros over the core at the start;
   bad input: a target of 60%.

@@ -92,3 +92,12 @@ over the core.
      - not run
      - not measured
      - `r08 <r08_detour_eco.rst>`_
+   * - r09
+     - GDS from a clean checkout with the detour-repair ECO, whole sign-off
+     - +0.41
+     - 0
+     - +0.086 (fast)
+     - 0
+     - 0 (sign-off)
+     - 0.743 (58%)
+     - `r09 <r09_release.rst>`_

@@ -7,46 +7,44 @@ pixel at 115 MHz, and the codes leave on a 16-bit port to the printhead
 driver. Each lane sits against its three SRAMs (error line, decision line and
 overlap table). The chip is one flat level with an 80-pad ring.
 
-![routed chip](runs/r07_route.png)
+![routed chip](runs/r09_route.png)
 
 ## Status
 
 The chip is routed, repaired on its routed parasitics by a scripted ECO, and
-streamed to GDS with seal ring and fill (run r07: one uninterrupted
-`make signoff` in a clean checkout of commit 054b3af, whose figures equal
-those of run r06). It is not signed off:
-setup and hold are met in every mode and at every corner, but the recovery
-of the core reset into the parser misses by 0.044 ns at slow, 49 pins break
-the slew limit and 22 the capacitance limit (all on nets that the timing
-ECO's buffers drive over detours around the SRAM rows), and the routing
-check counts the ports on the bond pads (a `tool:` row). DRC and LVS are
-clean. The project's own checks pass on run r07's results, the supply
-current density with the script of commit 7766b61 (worst 0.200 of the
-limit); the script of commit 054b3af had failed to place 5% of the supply
-segments. The ECO of the current commit repairs the slew, capacitance and
-recovery misses on a trial (record r08).
+streamed to GDS with seal ring and fill (run r09: `make signoff` in a clean
+checkout of commit af31d2c; the pending list of commit 0e8e8d8, which
+changes no file that the flow reads, was pulled in before the sign-off). It
+is not signed off, and two items stay open: one SRAM data input of lane 3
+is over its slew limit at slow (0.624 ns against 0.595 ns), and the routing
+check counts the ports on the bond pads (a `tool:` row). Setup, hold and
+recovery are met in every mode and at every corner, the clock slew, the
+capacitance limits, DRC, LVS and IR drop are clean, and the project's own
+checks pass. Run r07 was one uninterrupted `make signoff` of the earlier ECO
+(commit 054b3af), with its recovery, slew and capacitance misses.
 Every open item is in `signoff/pending` with its figure and cause. The RTL is
 frozen at commit e2f5f93 (see below). The figures name the run or check that
 made them.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock at slow, with 5% OCV | 115 MHz (8.695 ns) | setup WNS +0.153 ns; recovery -0.044 ns on 8 endpoints | sign-off of run r07 |
-| hold, every mode and corner | met | worst +0.092 ns (fast) | sign-off of run r07 |
-| pixel input window, drop output budget | 1.0 to 4.0 ns in, 3.5 / 1.0 ns out | met; drop outputs +0.54 ns setup, +2.79 ns hold | sign-off of run r07 |
-| clock slew at the registers | 150 ps at typical | met | sign-off of run r07 |
-| slew and capacitance limits | met | 49 slew and 22 capacitance pins over at slow (open) | sign-off of run r07 |
+| core clock at slow, with 5% OCV | 115 MHz (8.695 ns) | setup WNS +0.414 ns; recovery met | sign-off of run r09 |
+| hold, every mode and corner | met | worst +0.086 ns (fast) | sign-off of run r09 |
+| pixel input window, drop output budget | 1.0 to 4.0 ns in, 3.5 / 1.0 ns out | met; drop outputs +0.54 ns setup, +2.80 ns hold | sign-off of run r09 |
+| clock slew at the registers | 150 ps at typical | 132.6 ps | sign-off of run r09 |
+| slew and capacitance limits | met | 1 slew pin over at slow (lane 3's T `A_DIN[9]`, 0.624 ns against 0.595; open); capacitance met | sign-off of run r09 |
 | pixel input rate of the workload | at least 99 Mpixel/s | 99.9 Mpixel/s | bench run `test=workload` |
-| starting utilization | 53% | 53.0% (58.1% routed) | floorplan check, run r01; sign-off of run r07 |
-| cells | about 30,000 planned, 60,000 ceiling | 27,140 logic cells at synthesis, 38,584 placed | sign-off of run r07 |
-| static IR drop per rail | 3% | 0.26% VDD, 0.24% VSS | sign-off of run r07 |
-| power at the typical corner | | 94.7 mW | sign-off of run r07 |
-| routing | Metal1 to Metal5, no violation | 0 router violations, no signal wire above Metal5; 60 ports on the bond pads counted on TopMetal2 (`tool:` row) | sign-off and floorplan check of run r07 |
+| starting utilization | 53% | 53.0% (58.1% routed) | floorplan check, run r01; sign-off of run r09 |
+| cells | about 30,000 planned, 60,000 ceiling | 27,140 logic cells at synthesis, 38,652 placed | sign-off of run r09 |
+| static IR drop per rail | 3% | 0.26% VDD, 0.24% VSS | sign-off of run r09 |
+| supply current density | DCCURRENTDENSITY of the technology LEF | worst 0.197 of the limit (Metal1) | `scripts/current_density.py`, run r09 |
+| power at the typical corner | | 94.6 mW | sign-off of run r09 |
+| routing | Metal1 to Metal5, no violation | 0 router violations, no signal wire above Metal5; 60 ports on the bond pads counted on TopMetal2 (`tool:` row) | sign-off and floorplan check of run r09 |
 | keep-out 250 x 250 um south-east | no cells, no Metal1 to Metal4, no fill | met | floorplan check, fill script |
-| DRC, LVS | clean | clean (SRAMs and pads black boxes to the deck) | sign-off of run r07 |
+| DRC, LVS | clean | clean (SRAMs and pads black boxes to the deck) | sign-off of run r09 |
 
 The core is 1,814.40 um square at (362.88, 362.88) um and the die 2,540 um
-square (runs r06 and r07).
+square (runs r06, r07 and r09).
 
 ## RTL freeze
 
