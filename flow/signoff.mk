@@ -41,12 +41,15 @@ $(RESULTS)/5_route.odb:
 # registers under the scan capture constraints, where every tree runs from
 # core_clk. Then the flow's finish stage and GDS in the ECO variant; the do-
 # targets take the ECO's 5_route.odb as it stands.
-# Two functional rounds: the second repairs, on extracted wires, what the
-# first round's buffers and sizes, planned on placement estimates, left over
-# (run r06, one functional round: recovery -0.044 ns behind a new buffer that
-# drove 277 fF, and slew and capacitance misses on detoured nets); the
-# capture round repairs hold between registers in every tree.
-ECO_PASSES = func func capture
+# Three functional rounds: each repairs, on extracted wires, what the round
+# before it, planned on placement estimates, left over (run r06, one
+# functional round: recovery -0.044 ns behind a new buffer that drove 277 fF,
+# and slew and capacitance misses on detoured nets; run r09, two functional
+# rounds: one SRAM data input 4.8% over its slew limit on a net that the
+# second round rebuilt; record r10: a third round on r09's result buffered
+# it and left none); the capture round repairs hold between registers in
+# every tree.
+ECO_PASSES = func func func capture
 $(ECO_RESULTS)/5_route.odb: $(RESULTS)/5_route.odb $(ECO_SCRIPTS) constraints/woodchuck_capture.sdc
 	rm -rf $(ECO_RESULTS) $(ECO_LOGS)
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)

@@ -101,3 +101,12 @@ over the core.
      - 0 (sign-off)
      - 0.743 (58%)
      - `r09 <r09_release.rst>`_
+   * - r10
+     - a third functional ECO round on r09's result (trial)
+     - +0.41 (ECO's extraction)
+     - 0
+     - +0.086 (fast)
+     - not rerun
+     - not run
+     - not measured
+     - `r10 <r10_third_round.rst>`_

@@ -22,6 +22,9 @@ recovery are met in every mode and at every corner, the clock slew, the
 capacitance limits, DRC, LVS and IR drop are clean, and the project's own
 checks pass. Run r07 was one uninterrupted `make signoff` of the earlier ECO
 (commit 054b3af), with its recovery, slew and capacitance misses.
+The current commit adds a third functional round to the ECO, which cleared
+that slew pin in a trial on run r09's result (record r10); no clean-checkout
+run of it has been made yet.
 Every open item is in `signoff/pending` with its figure and cause. The RTL is
 frozen at commit e2f5f93 (see below). The figures name the run or check that
 made them.
@@ -66,7 +69,7 @@ testbench alone and `make place` the flow to placement.
 
 `make signoff` rebuilds the chip from a clean build folder: the flow to
 detailed routing (variant `base`), the timing ECO on the routed database
-(variant `eco`, `make eco`: extraction as sign-off reads it, then two
+(variant `eco`, `make eco`: extraction as sign-off reads it, then three
 functional rounds and a capture round of repair and incremental routing;
 each functional round repairs the nets over a slew or capacitance limit on
 their extracted wires one by one, for their detour around the SRAM rows),
