@@ -48,6 +48,13 @@ modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.26]
 
+# scan capture at the shift rate, every tree on core_clk
+[[timing.clock]]
+name = "core_clk"
+modes = ["capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.26]
+
 # pixel-input and head clocks, 100 MHz, asynchronous
 [[timing.clock]]
 name = "pix_clk"
@@ -113,6 +120,28 @@ output_ns = [0.0, 10.0]
 load_ff = 10000
 against = "pin"
 
+# scan capture through the same pads
+[[timing.port]]
+name = "pix_d*"
+modes = ["capture"]
+input_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+against = "pin"
+
+[[timing.port]]
+name = "pix_valid"
+modes = ["capture"]
+input_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+against = "pin"
+
+[[timing.port]]
+name = "drop_d*"
+modes = ["capture"]
+output_ns = [0.0, 10.0]
+load_ff = 10000
+against = "pin"
+
 # every port: board driver and 10 pF board load
 [[timing.port]]
 name = "*"
@@ -123,3 +152,9 @@ load_ff = 10000
 [[goal]]
 figure = "bench_mpixel_per_s"
 min = 99.0
+
+# outline: the 1,814.40 um square core at 53% starting utilization inside
+# its 2,540 um die
+[[goal]]
+figure = "die_area_um2"
+max = 6451600

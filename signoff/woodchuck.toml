@@ -47,35 +47,10 @@ name = "shift"
 sdc = ["constraints/woodchuck_shift.sdc"]
 
 # Scan capture: every tree runs from core_clk, so paths between the trees are
-# timed for hold. The specification's limits name no capture mode, so its test
-# clock and port budgets are the shift mode's.
+# timed for hold. The capture clock and its port budgets come from the limits.
 [[mode]]
 name = "capture"
 sdc = ["constraints/woodchuck_capture.sdc"]
-
-[[timing.clock]]
-name = "core_clk"
-modes = ["capture"]
-period_ns = 40.0
-uncertainty_ns = [0.05, 0.26]
-
-[[timing.port]]
-name = "pix_d*"
-modes = ["capture"]
-input_ns = [0.0, 10.0]
-driver = "sg13g2_buf_4"
-
-[[timing.port]]
-name = "pix_valid"
-modes = ["capture"]
-input_ns = [0.0, 10.0]
-driver = "sg13g2_buf_4"
-
-[[timing.port]]
-name = "drop_d*"
-modes = ["capture"]
-output_ns = [0.0, 10.0]
-load_ff = 10000
 
 # Scan
 # Every flop becomes a scan flop after floorplanning, and the chains are
