@@ -9,6 +9,7 @@ RESULTS   = build/flow/results/ihp-sg13g2/woodchuck/base
 include flow/flow.mk
 include flow/signoff.mk
 include scripts/checks.mk
+include scripts/clock_tree.mk
 
 .PHONY: ci bench mutants model-test cases early floorplan-check pads views clean
 
@@ -35,7 +36,7 @@ floorplan-check: check check-bad-case
 
 # Hand-off views of the final database
 VIEWS = build/views
-FINAL = build/flow/results/ihp-sg13g2/woodchuck/eco
+FINAL = build/flow/results/ihp-sg13g2/woodchuck/repair
 views: $(FINAL)/6_final.odb $(FINAL)/6_final.spef
 	mkdir -p $(VIEWS)
 	for corner in slow typ fast; do \

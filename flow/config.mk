@@ -52,7 +52,7 @@ export POST_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
 export TAPCELL_TCL   = $(FLOW_SCRIPTS)/rows.tcl
 export PDN_TCL       = $(FLOW_SCRIPTS)/pdn.tcl
-export POST_PDN_TCL  = $(FLOW_SCRIPTS)/grid_check.tcl
+export POST_PDN_TCL  = $(FLOW_SCRIPTS)/pad_straps.tcl
 export DONT_BUFFER_PORTS = 1
 
 # Placement

@@ -6,19 +6,19 @@ SIGNOFF    ?= signoff
 OPENROAD   ?= openroad
 KLAYOUT    ?= klayout
 RESULTS     = build/flow/results/ihp-sg13g2/woodchuck/base
-# The timing ECO on the routed database is a flow variant of its own, and its
+# The repair stage on the routed database is a flow variant of its own, and its
 # finished database is the chip.
-ECO_RESULTS = build/flow/results/ihp-sg13g2/woodchuck/eco
-ECO_LOGS    = build/flow/logs/ihp-sg13g2/woodchuck/eco
-FINAL_GDS   = $(ECO_RESULTS)/6_final_sealed.gds
+REPAIR_RESULTS = build/flow/results/ihp-sg13g2/woodchuck/repair
+REPAIR_LOGS    = build/flow/logs/ihp-sg13g2/woodchuck/repair
+FINAL_GDS   = $(REPAIR_RESULTS)/6_final_sealed.gds
 SIGNOFF_OUT = build/signoff/woodchuck
 
 ORFS_STAGE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
              DESIGN_CONFIG=$(abspath flow/config.mk) NUM_CORES=8
-ECO_STAGE  = $(ORFS_STAGE) FLOW_VARIANT=eco
-ECO_SCRIPTS = flow/scripts/eco_extract.tcl flow/scripts/eco_timing.tcl \
-              flow/scripts/eco_parasitics.tcl flow/scripts/eco_clock.tcl \
-              flow/scripts/eco_detour.tcl
+REPAIR_STAGE  = $(ORFS_STAGE) FLOW_VARIANT=repair
+REPAIR_SCRIPTS = flow/scripts/repair_extract.tcl flow/scripts/repair_timing.tcl \
+              flow/scripts/repair_parasitics.tcl flow/scripts/repair_clock.tcl \
+              flow/scripts/repair_detour.tcl
 
 # Core keep-out in die coordinates, for the fill
 CORE_ORIGIN = 362.88
@@ -27,20 +27,20 @@ KEEPOUT     = 250
 KEEPOUT_BOX = $(shell echo "$(CORE_ORIGIN) $(CORE_WIDTH) $(KEEPOUT)" | \
               awk '{printf "%.2f %.2f %.2f %.2f", $$1 + $$2 - $$3, $$1, $$1 + $$2, $$1 + $$3}')
 
-.PHONY: signoff signoff-run gds route-image eco
+.PHONY: signoff signoff-run gds route-image repair
 
 # Routed database of the base variant
 $(RESULTS)/5_route.odb:
 	$(ORFS_STAGE) route
 
-# Timing ECO on it, with parasitics from its own wires and the slow, typical
+# Repair stage on it, with parasitics from its own wires and the slow, typical
 # and fast corners loaded, in rounds: each round's routed result is the next
 # one's input, so that a round repairs what the wires of the one before it
 # changed. A func round repairs slew, capacitance, clock slew, setup and hold
 # under the functional constraints; a capture round repairs hold between
 # registers under the scan capture constraints, where every tree runs from
-# core_clk. Then the flow's finish stage and GDS in the ECO variant; the do-
-# targets take the ECO's 5_route.odb as it stands.
+# core_clk. Then the flow's finish stage and GDS in the repair variant; the do-
+# targets take the repair variant's 5_route.odb as it stands.
 # Three functional rounds: each repairs, on extracted wires, what the round
 # before it, planned on placement estimates, left over (run r06, one
 # functional round: recovery -0.044 ns behind a new buffer that drove 277 fF,
@@ -49,45 +49,45 @@ $(RESULTS)/5_route.odb:
 # second round rebuilt; record r10: a third round on r09's result buffered
 # it and left none); the capture round repairs hold between registers in
 # every tree.
-ECO_PASSES = func func func capture
-$(ECO_RESULTS)/5_route.odb: $(RESULTS)/5_route.odb $(ECO_SCRIPTS) constraints/woodchuck_capture.sdc
-	rm -rf $(ECO_RESULTS) $(ECO_LOGS)
-	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
-	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_eco_in.sdc
-	cp constraints/woodchuck_capture.sdc $(ECO_RESULTS)/5_eco_capture.sdc
-	cp $(RESULTS)/5_route.odb $(ECO_RESULTS)/5_eco_in.odb
-	round=0; for mode in $(ECO_PASSES); do \
+REPAIR_PASSES = func func func capture
+$(REPAIR_RESULTS)/5_route.odb: $(RESULTS)/5_route.odb $(REPAIR_SCRIPTS) constraints/woodchuck_capture.sdc
+	rm -rf $(REPAIR_RESULTS) $(REPAIR_LOGS)
+	mkdir -p $(REPAIR_RESULTS) $(REPAIR_LOGS)
+	cp $(RESULTS)/5_route.sdc $(REPAIR_RESULTS)/5_repair_in.sdc
+	cp constraints/woodchuck_capture.sdc $(REPAIR_RESULTS)/5_repair_capture.sdc
+	cp $(RESULTS)/5_route.odb $(REPAIR_RESULTS)/5_repair_in.odb
+	round=0; for mode in $(REPAIR_PASSES); do \
 	  round=$$((round + 1)); \
-	  if [ $$round -gt 1 ]; then mv $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_eco_in.odb; fi; \
-	  ECO_ROUND=$$round $(ECO_STAGE) CORNERS="slow typ fast" run \
-	    RUN_SCRIPT=$(abspath flow/scripts/eco_extract.tcl) RUN_LOG_NAME_STEM=5_4_eco_extract_$$round || exit 1; \
-	  ECO_ROUND=$$round ECO_MODE=$$mode $(ECO_STAGE) CORNERS="slow typ fast" run \
-	    RUN_SCRIPT=$(abspath flow/scripts/eco_timing.tcl) RUN_LOG_NAME_STEM=5_5_eco_$$round || exit 1; \
-	  test -s $(ECO_RESULTS)/5_route.odb || exit 1; \
+	  if [ $$round -gt 1 ]; then mv $(REPAIR_RESULTS)/5_route.odb $(REPAIR_RESULTS)/5_repair_in.odb; fi; \
+	  REPAIR_ROUND=$$round $(REPAIR_STAGE) CORNERS="slow typ fast" run \
+	    RUN_SCRIPT=$(abspath flow/scripts/repair_extract.tcl) RUN_LOG_NAME_STEM=5_4_repair_extract_$$round || exit 1; \
+	  REPAIR_ROUND=$$round REPAIR_MODE=$$mode $(REPAIR_STAGE) CORNERS="slow typ fast" run \
+	    RUN_SCRIPT=$(abspath flow/scripts/repair_timing.tcl) RUN_LOG_NAME_STEM=5_5_repair_$$round || exit 1; \
+	  test -s $(REPAIR_RESULTS)/5_route.odb || exit 1; \
 	done
-	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	cp $(RESULTS)/5_route.sdc $(REPAIR_RESULTS)/5_route.sdc
 	test -s $@
 
-$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb
-	$(ECO_STAGE) do-finish
-	$(ECO_STAGE) do-gds
+$(REPAIR_RESULTS)/6_final.gds: $(REPAIR_RESULTS)/5_route.odb
+	$(REPAIR_STAGE) do-finish
+	$(REPAIR_STAGE) do-gds
 	test -s $@
 
-eco: $(ECO_RESULTS)/6_final.gds
+repair: $(REPAIR_RESULTS)/6_final.gds
 
 # Seal ring and fill go into the flow's GDS alone.
-$(FINAL_GDS): $(ECO_RESULTS)/6_final.gds flow/scripts/seal_fill.py
+$(FINAL_GDS): $(REPAIR_RESULTS)/6_final.gds flow/scripts/seal_fill.py
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \
 	  $(KLAYOUT) -n sg13g2 -zz -r flow/scripts/seal_fill.py \
 	  -rd input=$< -rd output=$@ -rd keepout="$(KEEPOUT_BOX)" \
-	  2>&1 | tee $(ECO_LOGS)/6_seal_fill.log
+	  2>&1 | tee $(REPAIR_LOGS)/6_seal_fill.log
 	test -s $@
 
-$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_final.gds
+$(REPAIR_RESULTS)/6_final.odb: $(REPAIR_RESULTS)/6_final.gds
 
 gds: $(FINAL_GDS)
 
-route-image: $(ECO_RESULTS)/6_final.odb
+route-image: $(REPAIR_RESULTS)/6_final.odb
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init flow/scripts/route_image.tcl
 
 # Sign-off from a clean checkout: the whole flow, the command, then the
@@ -99,7 +99,7 @@ signoff:
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	if [ -f scripts/checks.mk ]; then \
 	  $(MAKE) --no-print-directory $(if $(filter %scripts/checks.mk,$(MAKEFILE_LIST)),,-f Makefile -f scripts/checks.mk) \
-	    -k scan-sim four-state current-density utilization floorplan-final || status=1; \
+	    -k scan-sim four-state current-density pad-current utilization floorplan-final clock-report || status=1; \
 	fi; \
 	exit $$status
 

@@ -5,9 +5,9 @@ CHECKS_PYTHON   ?= python3
 CHECKS_OPENROAD ?= openroad
 CHECKS_SIGNOFF  ?= build/signoff/woodchuck
 
-.PHONY: scan-sim four-state current-density utilization floorplan-final checks-self-test \
-        self-test-scan-cut self-test-scan-swap self-test-four-state \
-        self-test-current-density self-test-utilization
+.PHONY: scan-sim four-state current-density pad-current utilization floorplan-final \
+        checks-self-test self-test-scan-cut self-test-scan-swap self-test-four-state \
+        self-test-current-density self-test-pad-current self-test-utilization
 
 scan-sim:
 	scripts/scan_shift_sim.sh
@@ -18,12 +18,19 @@ four-state:
 current-density:
 	$(CHECKS_PYTHON) scripts/current_density.py $(CHECKS_SIGNOFF)/ir
 
+# Current of each core supply pad's strap, from sign-off's IR run
+CHECKS_TECH_LEF ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+
+pad-current:
+	$(CHECKS_PYTHON) scripts/pad_current.py $(CHECKS_SIGNOFF)/ir \
+	  build/flow/results/ihp-sg13g2/woodchuck/base/2_pad_feeds.txt --lef $(CHECKS_TECH_LEF)
+
 utilization:
 	$(CHECKS_OPENROAD) -exit -no_splash scripts/utilization.tcl
 
 # The floorplan and scan check of the placed design, on the final database
 floorplan-final:
-	CHECK_ODB=build/flow/results/ihp-sg13g2/woodchuck/eco/6_final.odb \
+	CHECK_ODB=build/flow/results/ihp-sg13g2/woodchuck/repair/6_final.odb \
 	  $(CHECKS_OPENROAD) -exit -no_init scripts/check_floorplan.tcl
 
 # Failing cases
@@ -38,7 +45,7 @@ define expect_failure
 endef
 
 checks-self-test: self-test-scan-cut self-test-scan-swap self-test-four-state \
-                  self-test-current-density self-test-utilization
+                  self-test-current-density self-test-pad-current self-test-utilization
 
 self-test-scan-cut:
 	$(call expect_failure,$@,scripts/scan_shift_sim.sh --self-test=cut,^SCAN FAIL)
@@ -53,6 +60,11 @@ CHECKS_DENSITY_CASE = tests/cases/current_density_over
 
 self-test-current-density:
 	$(call expect_failure,$@,$(CHECKS_PYTHON) scripts/current_density.py $(CHECKS_DENSITY_CASE) --layout $(CHECKS_DENSITY_CASE)/grid.def --work $(CHECKS_DIR)/current_density/self_test,over the DC current density limit on TopMetal2)
+
+CHECKS_PAD_CASE = tests/cases/pad_current_over
+
+self-test-pad-current:
+	$(call expect_failure,$@,$(CHECKS_PYTHON) scripts/pad_current.py $(CHECKS_PAD_CASE) $(CHECKS_PAD_CASE)/pad_feeds.txt --lef $(CHECKS_TECH_LEF),a strap carries)
 
 self-test-utilization:
 	$(call expect_failure,$@,UTILIZATION_TARGET=60 $(CHECKS_OPENROAD) -exit -no_splash scripts/utilization.tcl,is outside the target of 60)

@@ -7,7 +7,7 @@ set -euo pipefail
 
 cd "$(dirname "$0")/.."
 results=build/flow/results/ihp-sg13g2/woodchuck/base
-final=build/flow/results/ihp-sg13g2/woodchuck/eco
+final=build/flow/results/ihp-sg13g2/woodchuck/repair
 work=build/checks/scan
 
 fail() {
@@ -50,7 +50,7 @@ for model in "${models[@]}" scripts/gate_sim_cells.v scripts/scan_shift_tb.sv sc
 done
 
 # Netlist
-# Without an argument the final netlist (after the timing ECO) is taken, else
+# Without an argument the final netlist (after the repair stage) is taken, else
 # the placed database.
 mkdir -p $work
 if [ -z "$design" ]; then

@@ -3,17 +3,17 @@ include = "signoff/woodchuck.limits.toml"
 design = "design.json"
 patience = 4
 
-# The synthesized netlist, and the final database after the timing ECO on the
-# routed chip (flow variant eco); the GDS is the flow's with the seal ring and
+# The synthesized netlist, and the final database after the repair stage on the
+# routed chip (flow variant repair); the GDS is the flow's with the seal ring and
 # fill added (make gds)
 [files]
 synth = "build/flow/results/ihp-sg13g2/woodchuck/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/woodchuck/$variant/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/woodchuck/$variant/6_final_sealed.gds"
 
-# The flow variant judged; -D variant=NAME judges a trial of the ECO.
+# The flow variant judged; -D variant=NAME judges a trial of the repair stage.
 [vars]
-variant = "eco"
+variant = "repair"
 
 # pad views per corner
 [[corner]]
@@ -111,9 +111,10 @@ name = ["g_drop_d*.u_pad/u_pad/pad", "u_pad_drop_valid/u_pad/pad", "u_pad_drop_c
 reason = "sg13g2_IOPadOut16mA drives the specification's 10 pF board load, beyond its Liberty max_capacitance but inside its delay tables"
 
 # Supply
-# The core grid is fed from the core supply pads. The ring reaches the pad
-# ring's rails only through the TopMetal2 straps on the west and east sides,
-# so each pad's feed point is the strap end nearest to it.
+# Every core supply pad has a strap of its own to its ring (flow/scripts/
+# pad_straps.tcl), and the grid is fed at those straps, 3 um inside the pad
+# end, one point per pad (build/flow/results/.../base/2_pad_feeds.txt). The
+# I/O cells' rails between the pads are not modelled.
 [power]
-sources.VDD = [["TopMetal2", 283.0, 1296.99], ["TopMetal2", 283.0, 442.0], ["TopMetal2", 2257.0, 442.0], ["TopMetal2", 2257.0, 2150.99]]
-sources.VSS = [["TopMetal2", 303.0, 1323.65], ["TopMetal2", 303.0, 373.65], ["TopMetal2", 2237.0, 373.65], ["TopMetal2", 2237.0, 2088.65]]
+sources.VDD = [["TopMetal2", 1317.0, 2255.5], ["TopMetal2", 747.0, 284.5], ["TopMetal2", 1127.0, 284.5], ["TopMetal2", 2077.0, 284.5], ["TopMetal2", 284.5, 1239.25]]
+sources.VSS = [["TopMetal1", 1397.08, 2237.0], ["TopMetal1", 830.08, 303.0], ["TopMetal1", 1321.48, 303.0], ["TopMetal1", 2153.08, 303.0], ["TopMetal2", 303.0, 1319.52]]

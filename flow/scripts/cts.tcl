@@ -279,12 +279,20 @@ $pix_mux_input connect $net
 global_connect
 
 # Timing repair, functional mode
+# With the slow and fast corners loaded in one session the generated
+# drop_clk's latency mixes them, and the drop outputs showed a 3.6 ns setup
+# and a 1.1 ns hold miss that sign-off, one corner at a time, does not see.
+# The repair stalled on them and spent hold buffers on them (run r11: 1,802
+# at this step), so they are left out of the repair and put back afterwards.
 estimate_parasitics -placement
 detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
+set drop_outputs [get_ports {drop_d[*] drop_valid}]
+set_false_path -to $drop_outputs
 repair_timing_helper
+unset_path_exceptions -to $drop_outputs
 
 # Worst slack per clock group. drop_clk is left out: with both corners in one
 # session its latency mixes them, so the forwarded outputs are judged one

@@ -1,3 +1,6 @@
+# Wire parasitics of this chip for every estimate
+source $::env(FLOW_SCRIPTS)/layer_rc.tcl
+
 # SRAM clock pins off the tree
 # The tree builder would balance the SRAM clock pins with the registers. They
 # are taken off core_clk here and joined to an earlier point of the tree in

@@ -1,3 +1,6 @@
+# Wire parasitics of this chip for every estimate
+source $::env(FLOW_SCRIPTS)/layer_rc.tcl
+
 # Channel mouths
 # The channel between E and T of each lane carries the clock trunk and the
 # signals between bands. A placer tends to fill such channels with logic, and

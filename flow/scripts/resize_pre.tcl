@@ -1,3 +1,6 @@
+# Wire parasitics of this chip for every estimate
+source $::env(FLOW_SCRIPTS)/layer_rc.tcl
+
 # Test control buffering
 # repair_design skips a net under case analysis, which left scan_en and
 # test_mode driving every scan flop and clock gate from their pads. Their case

@@ -1,3 +1,6 @@
+# Wire parasitics of this chip for every estimate
+source $::env(FLOW_SCRIPTS)/layer_rc.tcl
+
 # Global routing layers
 # Crowding Metal2 slows detailed routing most, so global routing leaves more of
 # Metal2 and Metal3 free than the flat adjustment used during placement.

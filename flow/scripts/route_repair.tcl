@@ -2,15 +2,32 @@
 # The flow's own incremental reroute after repair stops on one overflowed
 # tile at the south-east corner of T1 (GRT-0232), so the repair runs here and
 # its reroutes may leave that overflow to the detailed router.
+
+# Test control buffering
+# As at placement, repair_design skips nets under case analysis, so the
+# scan enable and test mode trees are repaired with it lifted. In run r09
+# their buffers drove 2.8 ns slews on the global routes (4.6 ns extracted),
+# and only the repair on the routed database mended them.
+unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -global_routing
-repair_design_helper
+repair_design -verbose
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
+# Forwarded drop outputs
+# With the slow and fast corners loaded in one session, the generated
+# drop_clk's latency mixes them, and the drop outputs show a setup miss of
+# 3.5 ns and a hold miss of 1.1 ns that sign-off, one corner at a time, does
+# not see (run r09: +0.54 ns and +2.80 ns). Setup repair stalled on them, so
+# they are left out of the repair and put back afterwards.
+set drop_outputs [get_ports {drop_d[*] drop_valid}]
+set_false_path -to $drop_outputs
 estimate_parasitics -global_routing
 repair_timing_helper
+unset_path_exceptions -to $drop_outputs
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion \

@@ -20,12 +20,12 @@
 #     repeater shortens the delay) over the detour, so that long nets get
 #     repeaters at the spacing that their routed wire needs.
 # Clock nets, nets of the pads and nets without a wire are left alone: the
-# clock plan of eco_clock.tcl repairs clock slew, and the pads' board loads
+# clock plan of repair_clock.tcl repairs clock slew, and the pads' board loads
 # are sign-off's macro pins.
 
 # Estimated wire capacitance of every signal net at CORNER, while the
 # placement estimates are loaded (before the extracted SPEF replaces them).
-proc eco_estimated_wire_caps {corner} {
+proc repair_estimated_wire_caps {corner} {
   set scene [sta::find_scene $corner]
   set caps [dict create]
   foreach net [get_nets *] {
@@ -37,7 +37,7 @@ proc eco_estimated_wire_caps {corner} {
 # Nets over a limit in a report of report_check_types -max_slew
 # -max_capacitance -violators: a dict of net name to the worst ratio of
 # figure to limit among its pins.
-proc eco_violating_nets {report} {
+proc repair_violating_nets {report} {
   set nets [dict create]
   set in [open $report]
   set lines 0
@@ -75,15 +75,15 @@ proc eco_violating_nets {report} {
 }
 
 # Repairs each violating net of REPORT alone; EST_CAPS from
-# eco_estimated_wire_caps at CORNER. Returns the number of nets repaired.
-proc eco_detour_repair {report est_caps corner base_margin} {
+# repair_estimated_wire_caps at CORNER. Returns the number of nets repaired.
+proc repair_detour_repair {report est_caps corner base_margin} {
   set scene [sta::find_scene $corner]
   set max_length [rsz::find_max_wire_length]
   set repaired 0
   set skipped 0
   set log [open [file rootname $report]_detour.log w]
   puts $log "# net  worst/limit  extracted/estimated wire cap  margin %  max length um"
-  dict for {name ratio} [eco_violating_nets $report] {
+  dict for {name ratio} [repair_violating_nets $report] {
     set net [get_nets $name]
     set db_net [sta::sta_to_db_net $net]
     set reason ""

@@ -1,16 +1,16 @@
-# Extraction for the timing ECO
+# Extraction for the repair stage
 #
-# eco_cut_resistances: the technology LEF's cut resistances, set on the
+# repair_cut_resistances: the technology LEF's cut resistances, set on the
 # database's cut layers before extraction, since the platform's setRC.tcl
 # gives the vias figures meant for placement-stage estimates.
 #
-# eco_corner_spefs: the kit's rules give the nominal wires; the
+# repair_corner_spefs: the kit's rules give the nominal wires; the
 # specification's rc corners max (slow) and min (fast) are read at 1.12 and
 # 0.88 of the nominal capacitance, by the SPEF's capacitance unit, as
 # sign-off reads them. Writes PREFIX_CORNER.spef and reads each for its
 # corner when the corner is loaded.
 
-proc eco_cut_resistances {} {
+proc repair_cut_resistances {} {
   set tech [ord::get_db_tech]
   set cut_layer ""
   set lef [open $::env(TECH_LEF)]
@@ -30,7 +30,7 @@ proc eco_cut_resistances {} {
   close $lef
 }
 
-proc eco_corner_spefs {prefix} {
+proc repair_corner_spefs {prefix} {
   set nominal $prefix.spef
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -54,7 +54,7 @@ proc eco_corner_spefs {prefix} {
   }
 }
 
-proc eco_read_corner_spefs {prefix} {
+proc repair_read_corner_spefs {prefix} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner ${prefix}_$corner.spef
   }

@@ -1,21 +1,21 @@
-# Clock slew repair for the timing ECO
+# Clock slew repair for the repair stage
 #
 # The specification's limits allow 150 ps of slew at a clock pin at the
 # typical corner. The routed tree has a few leaf nets whose sinks lie far
 # apart. Each gets a second buffer (sg13g2_buf_16) beside the group of its
 # sinks around the one furthest from the driver.
 #
-# eco_clock_plan (eco_extract.tcl, with the routed parasitics read) writes one
+# repair_clock_plan (repair_extract.tcl, with the routed parasitics read) writes one
 # line per leaf net: net, slew, buffer location in um, and the sink pins that
-# move. eco_clock_apply (eco_timing.tcl, before any parasitics are read) makes
+# move. repair_clock_apply (repair_timing.tcl, before any parasitics are read) makes
 # the buffers in the database; the resizer's insert_buffer stopped with a
 # floating-point exception in the detailed placer's macro test
 # (dpl::Opendp::pointOffMacro) on this database.
 
 # Slew target at the typical corner, 10 ps inside the limit
-set eco_clock_slew_target 0.140
+set repair_clock_slew_target 0.140
 
-proc eco_clock_plan {path corner} {
+proc repair_clock_plan {path corner} {
   set block [ord::get_db_block]
   set plan [open $path w]
   set done [dict create]
@@ -33,7 +33,7 @@ proc eco_clock_plan {path corner} {
         set slew [expr {max($slew, [$vertex slew_scenes_string $rf $corner max 0 6])}]
       }
     }
-    if {$slew <= $::eco_clock_slew_target} {
+    if {$slew <= $::repair_clock_slew_target} {
       continue
     }
     set net [get_nets -of_objects $clock_pin]
@@ -88,10 +88,10 @@ proc eco_clock_plan {path corner} {
     incr nets
   }
   close $plan
-  utl::info FLW 973 "$nets clock nets over [format %.3f $::eco_clock_slew_target] ns at $corner, planned in $path."
+  utl::info FLW 973 "$nets clock nets over [format %.3f $::repair_clock_slew_target] ns at $corner, planned in $path."
 }
 
-proc eco_clock_apply {path round} {
+proc repair_clock_apply {path round} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster sg13g2_buf_16]
   set plan [open $path]
@@ -99,11 +99,11 @@ proc eco_clock_apply {path round} {
   while {[gets $plan line] >= 0} {
     lassign $line net_name slew x y pins sinks
     incr count
-    set buffer [odb::dbInst_create $block $master eco${round}_clkbuf_$count]
+    set buffer [odb::dbInst_create $block $master repair${round}_clkbuf_$count]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     set net [sta::sta_to_db_net [get_nets $net_name]]
-    set branch [odb::dbNet_create $block eco${round}_clknet_$count]
+    set branch [odb::dbNet_create $block repair${round}_clknet_$count]
     $branch setSigType CLOCK
     foreach pin $pins {
       set iterm [sta::sta_to_db_pin [get_pins $pin]]
@@ -112,7 +112,7 @@ proc eco_clock_apply {path round} {
     }
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $branch
-    utl::info FLW 974 [format "Clock net %s (%.3f ns): eco%d_clkbuf_%d at %.1f %.1f um for %d of %d sinks." \
+    utl::info FLW 974 [format "Clock net %s (%.3f ns): repair%d_clkbuf_%d at %.1f %.1f um for %d of %d sinks." \
       $net_name $slew $round $count [expr {$x / 1000.0}] [expr {$y / 1000.0}] [llength $pins] $sinks]
   }
   close $plan
@@ -124,9 +124,9 @@ proc eco_clock_apply {path round} {
 # more than 55 fF at the slow corner (run r05: up to 96 fF, where the load
 # sits across a channel) get a buffer (sg13g2_buf_4) beside the pin, which
 # then drives all of the old loads. The resizer left these nets alone.
-set eco_macro_cap_target 55e-15
+set repair_macro_cap_target 55e-15
 
-proc eco_macro_plan {path corner} {
+proc repair_macro_plan {path corner} {
   set block [ord::get_db_block]
   set plan [open $path w]
   set count 0
@@ -140,7 +140,7 @@ proc eco_macro_plan {path corner} {
       }
       set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
       set cap [[get_nets -of_objects $pin] capacitance $corner max]
-      if {$cap <= $::eco_macro_cap_target} {
+      if {$cap <= $::repair_macro_cap_target} {
         continue
       }
       set pin [$iterm getBBox]
@@ -159,10 +159,10 @@ proc eco_macro_plan {path corner} {
     }
   }
   close $plan
-  utl::info FLW 976 "$count SRAM outputs over [format %.0f [expr {$::eco_macro_cap_target * 1e15}]] fF at $corner, planned in $path."
+  utl::info FLW 976 "$count SRAM outputs over [format %.0f [expr {$::repair_macro_cap_target * 1e15}]] fF at $corner, planned in $path."
 }
 
-proc eco_macro_apply {path round} {
+proc repair_macro_apply {path round} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster sg13g2_buf_4]
   set plan [open $path]
@@ -172,10 +172,10 @@ proc eco_macro_apply {path round} {
     incr count
     set iterm [[$block findInst $inst_name] findITerm $pin_name]
     set net [$iterm getNet]
-    set buffer [odb::dbInst_create $block $master eco${round}_sramout_$count]
+    set buffer [odb::dbInst_create $block $master repair${round}_sramout_$count]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    set branch [odb::dbNet_create $block eco${round}_sramnet_$count]
+    set branch [odb::dbNet_create $block repair${round}_sramnet_$count]
     foreach load [$net getITerms] {
       if {$load ne $iterm} {
         $load disconnect
@@ -184,7 +184,7 @@ proc eco_macro_apply {path round} {
     }
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $branch
-    utl::info FLW 977 "$inst_name/$pin_name ($cap fF): eco${round}_sramout_$count at [expr {$x / 1000.0}] [expr {$y / 1000.0}] um."
+    utl::info FLW 977 "$inst_name/$pin_name ($cap fF): repair${round}_sramout_$count at [expr {$x / 1000.0}] [expr {$y / 1000.0}] um."
   }
   close $plan
   return $count
@@ -196,9 +196,9 @@ proc eco_macro_apply {path round} {
 # runs around the SRAM (run r05: 1,009 um for 128 um of distance, 1.45 ns of
 # slew at slow on the parser's table clock), and every register behind it
 # inherits the slew. Such a gate moves next to its root buffer.
-set eco_gate_distance 100000
+set repair_gate_distance 100000
 
-proc eco_gate_plan {path} {
+proc repair_gate_plan {path} {
   set block [ord::get_db_block]
   set plan [open $path w]
   set count 0
@@ -222,17 +222,17 @@ proc eco_gate_plan {path} {
     set gate [$inst getBBox]
     set root [[[lindex $loads 0] getInst] getBBox]
     set distance [expr {abs([$root xMin] - [$gate xMin]) + abs([$root yMin] - [$gate yMin])}]
-    if {$distance <= $::eco_gate_distance} {
+    if {$distance <= $::repair_gate_distance} {
       continue
     }
     puts $plan [list [$inst getName] [$root xMin] [$root yMin] [expr {$distance / 1000.0}]]
     incr count
   }
   close $plan
-  utl::info FLW 978 "$count clock gates over [expr {$::eco_gate_distance / 1000}] um from their root buffer, planned in $path."
+  utl::info FLW 978 "$count clock gates over [expr {$::repair_gate_distance / 1000}] um from their root buffer, planned in $path."
 }
 
-proc eco_gate_apply {path} {
+proc repair_gate_apply {path} {
   set block [ord::get_db_block]
   set plan [open $path]
   set count 0

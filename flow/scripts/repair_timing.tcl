@@ -1,48 +1,48 @@
-# Timing ECO on the routed database
+# Repair stage on the routed database
 #
-# Run through the flow's environment (make eco), with FLOW_VARIANT=eco and the
+# Run through the flow's environment (make repair), with FLOW_VARIANT=repair and the
 # slow, typical and fast corners loaded. The routed database of the base
-# variant is copied in as 5_eco_in.odb. The repair works on parasitics
+# variant is copied in as 5_repair_in.odb. The repair works on parasitics
 # extracted from the routed wires, so it sees the detours and long nets that
 # the global-route estimate missed:
-#   1. read the extraction of eco_extract.tcl for every corner;
+#   1. read the extraction of repair_extract.tcl for every corner;
 #   2. clock nets whose sinks exceed the clock slew target get a buffer next
 #      to the far sinks;
 #   3. each net over a slew or capacitance limit on its extracted wire is
-#      repaired alone for its detour (eco_detour.tcl), then repair_timing
+#      repaired alone for its detour (repair_detour.tcl), then repair_timing
 #      for setup, then for hold;
 #   4. only new and resized cells are legalised, every other cell stays
 #      locked where it is;
 #   5. the wires of every net whose pins were added, moved or resized are
 #      removed, those nets are routed again, antennas repaired, fill placed.
 # The result is this variant's 5_route.odb, which is the next round's input
-# or, after the last round, the finish stage's. ECO_ROUND numbers the round,
-# and ECO_MODE (func or capture) names the constraints it repairs under.
+# or, after the last round, the finish stage's. REPAIR_ROUND numbers the round,
+# and REPAIR_MODE (func or capture) names the constraints it repairs under.
 
-utl::set_metrics_stage "eco__{}"
+utl::set_metrics_stage "repair__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
-source $::env(FLOW_SCRIPTS)/eco_parasitics.tcl
-source $::env(FLOW_SCRIPTS)/eco_clock.tcl
-source $::env(FLOW_SCRIPTS)/eco_detour.tcl
-# ECO_MODE func repairs under the functional constraints; capture repairs
+source $::env(FLOW_SCRIPTS)/repair_parasitics.tcl
+source $::env(FLOW_SCRIPTS)/repair_clock.tcl
+source $::env(FLOW_SCRIPTS)/repair_detour.tcl
+# REPAIR_MODE func repairs under the functional constraints; capture repairs
 # hold alone under the scan capture constraints, in which every tree runs
 # from core_clk, so that paths between the trees (the FIFOs' words and
 # pointers) are checked for hold as sign-off's capture and shift modes check
 # them.
-set mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
+set mode [expr {[info exists ::env(REPAIR_MODE)] ? $::env(REPAIR_MODE) : "func"}]
 set ::clock_tree_built 1
 if {$mode eq "func"} {
-  load_design 5_eco_in.odb 5_eco_in.sdc
+  load_design 5_repair_in.odb 5_repair_in.sdc
 } elseif {$mode eq "capture"} {
-  load_design 5_eco_in.odb 5_eco_capture.sdc
+  load_design 5_repair_in.odb 5_repair_capture.sdc
 } else {
-  utl::error FLW 975 "ECO_MODE is '$mode', not func or capture."
+  utl::error FLW 975 "REPAIR_MODE is '$mode', not func or capture."
 }
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set reports $::env(REPORTS_DIR)
-set round $::env(ECO_ROUND)
+set round $::env(REPAIR_ROUND)
 
 if {$mode eq "func"} {
   source $::env(WOODCHUCK_FUNC_SDC)
@@ -67,15 +67,15 @@ if {$mode eq "func"} {
 set_false_path -to [get_ports {drop_d[*] drop_valid}]
 
 # Margins of the repair
-set eco_setup_margin 0.15
-set eco_hold_margin  0.10
-# Least margin of slew and capacitance in the repair of eco_detour.tcl. With
+set repair_setup_margin 0.15
+set repair_hold_margin  0.10
+# Least margin of slew and capacitance in the repair of repair_detour.tcl. With
 # 15% a trial's first round left three nets that were over by 3% and whose
 # wire did not detour (lane 1's error_write among them) as they were: the
 # estimate of their slew was more than 15% under the extracted one.
-set eco_slew_margin  30
+set repair_slew_margin  30
 
-proc eco_log {msg} {
+proc repair_log {msg} {
   utl::info FLW 970 $msg
 }
 
@@ -88,7 +88,7 @@ proc worst_slacks {label} {
         append line [format " %s %.3f" $delay [get_property $path slack]]
       }
     }
-    eco_log $line
+    repair_log $line
   }
 }
 
@@ -97,7 +97,7 @@ remove_fillers
 
 
 # Signatures of every cell (master, place, orientation), to find afterwards
-# what the ECO changed
+# what the repair changed
 proc cell_state {inst} {
   return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
@@ -111,11 +111,11 @@ foreach inst [$block getInsts] {
 # Global routing state, for the incremental reroutes of repaired nets
 source $::env(FLOW_SCRIPTS)/route.tcl
 if {![grt::have_routes]} {
-  global_route -allow_congestion -congestion_report_file $reports/eco_congestion_start_$round.rpt
+  global_route -allow_congestion -congestion_report_file $reports/repair_congestion_start_$round.rpt
 }
 global_route -start_incremental
 
-# Clock gates, clock slew and SRAM outputs, as eco_extract.tcl planned them:
+# Clock gates, clock slew and SRAM outputs, as repair_extract.tcl planned them:
 # clock gates far from their root buffer move next to it, the leaf nets over
 # the clock slew target get a buffer beside their far sinks, and the SRAM
 # outputs over their load a buffer beside the pin. The changed nets are
@@ -125,32 +125,32 @@ set clock_buffers 0
 set macro_buffers 0
 set gate_moves 0
 if {$mode eq "func"} {
-  set gate_moves [eco_gate_apply $::env(RESULTS_DIR)/5_eco_gates.txt]
-  set clock_buffers [eco_clock_apply $::env(RESULTS_DIR)/5_eco_clock.txt $round]
-  set macro_buffers [eco_macro_apply $::env(RESULTS_DIR)/5_eco_macro.txt $round]
+  set gate_moves [repair_gate_apply $::env(RESULTS_DIR)/5_repair_gates.txt]
+  set clock_buffers [repair_clock_apply $::env(RESULTS_DIR)/5_repair_clock.txt $round]
+  set macro_buffers [repair_macro_apply $::env(RESULTS_DIR)/5_repair_macro.txt $round]
 }
-eco_log "$gate_moves clock gates moved, $clock_buffers clock buffers and $macro_buffers SRAM output buffers added."
+repair_log "$gate_moves clock gates moved, $clock_buffers clock buffers and $macro_buffers SRAM output buffers added."
 if {$gate_moves + $clock_buffers + $macro_buffers > 0} {
   global_route -end_incremental -allow_congestion \
-    -congestion_report_file $reports/eco_congestion_clock_$round.rpt
+    -congestion_report_file $reports/repair_congestion_clock_$round.rpt
   global_route -start_incremental
 }
 
 # Parasitics of the routed wires, extracted in a session of their own by
-# eco_extract.tcl: extraction drops the router's patches from the database.
+# repair_extract.tcl: extraction drops the router's patches from the database.
 # Nets that the repair changes get placement estimates; every other net keeps
 # its extracted parasitics. Global-route estimates stopped the repair in run
 # r06 (RSZ-0074, a net whose stored or fresh global route missed some of its
 # pins), once in a second round and once in a first round routed afresh.
 estimate_parasitics -placement
-set estimated_caps [eco_estimated_wire_caps typ]
-eco_read_corner_spefs $::env(RESULTS_DIR)/5_eco_in
-worst_slacks "extracted, before the ECO"
-report_check_types -max_slew -max_capacitance -violators > $reports/eco_electrical_before_$round.rpt
+set estimated_caps [repair_estimated_wire_caps typ]
+repair_read_corner_spefs $::env(RESULTS_DIR)/5_repair_in
+worst_slacks "extracted, before the repair"
+report_check_types -max_slew -max_capacitance -violators > $reports/repair_electrical_before_$round.rpt
 
 
 # Electrical and timing repair. Each net over a slew or capacitance limit on
-# its extracted wires is repaired alone for its own detour (eco_detour.tcl).
+# its extracted wires is repaired alone for its own detour (repair_detour.tcl).
 # repair_design is not run: it counts antenna diodes as fanout, and split
 # nets of eight loads and a diode on placement estimates (run r06: the buffer
 # fanout15774 that drove 277 fF on the core reset's recovery path; a trial
@@ -160,14 +160,14 @@ report_check_types -max_slew -max_capacitance -violators > $reports/eco_electric
 # joins or splits routed nets, which the repair can only judge by placement
 # estimates.
 if {$mode eq "func"} {
-  eco_detour_repair $reports/eco_electrical_before_$round.rpt $estimated_caps typ \
-    $eco_slew_margin
+  repair_detour_repair $reports/repair_electrical_before_$round.rpt $estimated_caps typ \
+    $repair_slew_margin
   worst_slacks "after the repair of detoured nets"
-  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_last_gasp \
+  repair_timing -setup -setup_margin $repair_setup_margin -repair_tns 100 -skip_last_gasp \
     -skip_buffer_removal -skip_gate_cloning
   worst_slacks "after setup repair"
 }
-repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0.0
+repair_timing -hold -hold_margin $repair_hold_margin -setup_margin 0.0
 worst_slacks "after hold repair"
 
 # Legalise only the new and resized cells
@@ -214,10 +214,10 @@ dict for {name net} $touched {
     incr rewired
   }
 }
-eco_log "$changed_cells cells new, moved or resized; wires removed from $rewired nets."
+repair_log "$changed_cells cells new, moved or resized; wires removed from $rewired nets."
 
 global_route -end_incremental -allow_congestion \
-  -congestion_report_file $reports/eco_congestion_$round.rpt
+  -congestion_report_file $reports/repair_congestion_$round.rpt
 
 # Detailed routing of the changed nets, with the flow's own arguments
 set additional_args ""
@@ -229,8 +229,8 @@ append_env_var additional_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var additional_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var additional_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var additional_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-set route_args [concat [list -output_drc $reports/eco_route_drc_$round.rpt \
-  -output_maze $::env(RESULTS_DIR)/eco_maze_$round.log -verbose 1] $additional_args]
+set route_args [concat [list -output_drc $reports/repair_route_drc_$round.rpt \
+  -output_maze $::env(RESULTS_DIR)/repair_maze_$round.log -verbose 1] $additional_args]
 detailed_route {*}$route_args
 
 set antenna_rounds 0
@@ -239,9 +239,9 @@ while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT
   detailed_route {*}$route_args
   incr antenna_rounds
 }
-check_antennas -report_file $reports/eco_antennas_$round.log
+check_antennas -report_file $reports/repair_antennas_$round.log
 if {![design_is_routed]} {
-  utl::error FLW 971 "The ECO left unrouted nets."
+  utl::error FLW 971 "The repair left unrouted nets."
 }
 
 # Fill and supply connections of the new cells
@@ -253,8 +253,8 @@ orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 
 # Timing on the new wires, for the log; sign-off judges. The database is
 # written first, since extraction drops the router's patches.
-eco_cut_resistances
-eco_corner_spefs $::env(RESULTS_DIR)/5_eco_out
-eco_read_corner_spefs $::env(RESULTS_DIR)/5_eco_out
-worst_slacks "extracted, after the ECO"
-report_check_types -max_slew -max_capacitance -violators > $reports/eco_electrical_after_$round.rpt
+repair_cut_resistances
+repair_corner_spefs $::env(RESULTS_DIR)/5_repair_out
+repair_read_corner_spefs $::env(RESULTS_DIR)/5_repair_out
+worst_slacks "extracted, after the repair"
+report_check_types -max_slew -max_capacitance -violators > $reports/repair_electrical_after_$round.rpt
