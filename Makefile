@@ -10,6 +10,7 @@ include flow/flow.mk
 include flow/signoff.mk
 include scripts/checks.mk
 include scripts/clock_tree.mk
+include eco/bound.mk
 
 .PHONY: ci bench mutants model-test cases early floorplan-check pads views clean
 

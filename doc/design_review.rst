@@ -134,3 +134,98 @@ run records.
      - Every register write, table load and row header waits for empty lanes.
        MEDIA and WIDTH are accepted only between pages.
      - bench ``widths``, ``abort``
+
+Error-bound change
+------------------
+
+The plan of the error-bound change (the ERROR_BOUND register and the clamp
+before each lane's error-line write data, built as an ECO on the frozen
+chip's database) was read in the same way, against the requirements and the
+plan alone, before its RTL was written. Rows E1 and E2 came from the first
+reading of the plan, E3 to E8 from a second one. "Not yet run" marks a
+check that exists only as part of the change's own sign-off, which has not
+been run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - E1
+     - Copying fresh cones for E's data pins sweeps away the frozen hold
+       delay cells in front of ``A_DIN``, displaced fill removes cells, and
+       repair resizes and moves the hold registers, so the change could
+       never pass a [frozen] table that keeps placement.
+     - high
+     - The clamp goes between the hold register and the frozen delay cells,
+       which stay. Frozen cells are locked and left out of repair, which
+       works on new cells alone before the incremental detailed route. The
+       goals are no cell moved and no cell removed beyond a named list.
+     - not yet run: the change's ``frozen`` check
+   * - E2
+     - A 9-bit bound taken from the low bits of the 16-bit value wraps: 512,
+       meant as no bound, gives 0 and zeroes every stored error, and 600
+       gives 88.
+     - low
+     - A written value of 511 or more sets the bound to 511.
+     - bench ``bound_values`` (writes of 0, 16, 288, 511, 512, 0xFFFF)
+   * - E3
+     - The sign-off command's placement comparison skips cells without
+       signal pins, so fill cells listed under ``except`` match no change
+       and the ``frozen`` check fails on its list. A removed-cells goal taken
+       from such a list can catch nothing.
+     - high
+     - Only logic cells that the change removes are listed, each with its
+       reason, and the removed-cells goal is their count (0 when the clamp
+       is only inserted).
+     - not yet run: the change's ``frozen`` check
+   * - E4
+     - Placing every new cell beside E would put the register's decode and
+       saturation, which read about 26 frozen ``word_data`` nets, a
+       millimetre from the parser, on nets whose frozen drivers repair may
+       not touch.
+     - medium
+     - The register and its decode are placed beside the parser. Only the
+       nine new register outputs, new nets that repair may buffer, run to
+       the lane copies beside E.
+     - not yet run: slew, capacitance and slack of the ``word_data`` nets
+       in the change's sign-off
+   * - E5
+     - The 45 new flops load frozen clock, reset and ``scan_en`` nets. A
+       lane copy on the early SRAM clock branch would miss the 1.05 ns hold
+       at ``A_DIN`` by about 0.35 ns at slow.
+     - medium
+     - The lane copies have no reset: they load every cycle and take 511
+       within one clock edge while ``rst_n`` is low. New flops are tied to
+       ungated ``core_clk`` leaves of the lane logic, never the SRAM branch,
+       and ``scan_en`` reaches them through a new buffer per lane.
+     - bench ``bound_reset`` for the reset-free copies; the clock and
+       ``scan_en`` taps not yet run
+   * - E6
+     - Linking new flops into the nearest chain can put a ``core_clk`` flop
+       right behind a ``pix_clk`` flop with no lockup latch, and the chain
+       lengths that the scan shift simulation uses change.
+     - medium
+     - New flops are stitched only between two ``core_clk``-tree flops of
+       one chain, and the chain description is written from the stitched
+       database.
+     - not yet run: scan shift simulation of the change's netlist
+   * - E7
+     - The plan's estimate of about 1,500 cells is low, so a goal of twice
+       the estimate would rest on the wrong figure.
+     - low
+     - The estimate is the synthesis of the patched RTL: 1,912 cells more
+       than the frozen synthesis, 45 of them flops. The added-cells goal is
+       twice that.
+     - synthesis of the patched RTL
+   * - E8
+     - The plan does not say what a page abort does to the bound, so a
+       testbench cannot predict the codes of the next page.
+     - low
+     - A page abort and a page start leave ERROR_BOUND unchanged, and only
+       ``rst_n`` returns it to 511.
+     - bench ``bound_abort``

@@ -188,6 +188,12 @@ Registers
 Registers are written by register-write packets and cannot be read. Their
 reset values apply after ``rst_n``.
 
+The chip exists in two revisions that share this interface. The frozen chip
+is the one first signed off. The error-bound revision is the same chip built
+with the error-bound change, and it adds the ERROR_BOUND register at 0x10.
+The frozen chip ignores writes to 0x10. Everything else in this document
+applies to both revisions.
+
 .. list-table::
    :header-rows: 1
    :widths: 10 16 10 14 50
@@ -219,7 +225,15 @@ reset values apply after ``rst_n``.
      - 2560
      - Line width in pixels, 1 to 2560. Bits 15:12 of the value are
        ignored.
-   * - 0x10 to 0x1F
+   * - 0x10
+     - ERROR_BOUND
+     - 8:0
+     - 511
+     - Error-bound revision only. Bound *B* on every error that a lane
+       stores in its error line (see the Woodchuck specification, section
+       Error bound). A value of 511 or more sets *B* to 511, so 512 and
+       0xFFFF mean no bound. Below 511, *B* is the value.
+   * - 0x11 to 0x1F
      - reserved
      -
      -
@@ -256,6 +270,16 @@ Cases in which two requests meet on one resource:
   credits are not touched. It closes the page. A row that follows it is
   outside a page.
 * MEDIA and WIDTH are written only between pages.
+* ERROR_BOUND can be written inside a page or between pages, and a write
+  inside a page does not set the error flag. Its wait for empty lanes
+  includes the write-back of each lane's last error-line word of the row
+  from the hold register. The row before the write is therefore stored
+  entirely with the old bound, and the new bound applies from the first word
+  that the next row stores. A bound changes only between rows, never inside
+  one. Because the first row of a page reads no error from above, a bound
+  written before a page start first shows in the page's second row.
+* PAGE_ABORT and page start leave ERROR_BOUND unchanged. Only a write or
+  ``rst_n`` changes it, and ``rst_n`` returns it to 511.
 
 Errors
 ------
@@ -375,7 +399,8 @@ First access after a reset ends:
   the head side leaves reset, if ``head_ready`` has been 1 throughout.
 * Core: the first packet word is read as a header. A page start before a
   table load sets the error flag, because every lane's table is marked not
-  loaded by reset.
+  loaded by reset. An ERROR_BOUND write as the first word takes effect like
+  any other, so every row of the first page is stored with the new bound.
 
 Test mode
 ---------

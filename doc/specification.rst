@@ -92,12 +92,8 @@ The four parts are formed so that they add up to ``e`` exactly::
 
 The error carried to a position of the next row is the sum of its three
 parts, from the pixels behind, at and ahead of it. Since ``|e|`` is at most
-512, that sum stays within -288 to 288 and is stored in 10 bits without a
-clamp. Parts aimed outside the row are dropped.
-
-A later register can bound the stored error. Its address block (0x10 to 0x1F)
-is kept free for that, and the error-line write path has room beside the
-error-line macro.
+512, that sum stays within -288 to 288 and fits in 10 bits without
+saturation. Parts aimed outside the row are dropped.
 
 Worked example
 ~~~~~~~~~~~~~~
@@ -109,6 +105,60 @@ Pixel 0 has *v* = 100, ``E`` = 0 and nothing behind, so ``L`` = 0 and
 *e* = -20. Then ``e7`` = -9, ``e3`` = -4, ``e5`` = -7 and ``e1`` = 0. Pixel 1
 with *v* = 100 has ``L`` = 2, so ``t`` = (0, 64, 128, 216) and
 ``D`` = 91 - ``t`` = (91, 27, -37, -125): *d* = 1 and *e* = 27.
+
+Error bound
+~~~~~~~~~~~
+
+In highlights a lane places few drops, so a large error can travel down the
+page from row to row and leave worm-like chains of drops. The error-bound
+revision of the chip (the frozen chip built with the error-bound change)
+therefore limits what a lane stores in its error line. The ERROR_BOUND
+register of the Woodchuck interface holds a bound *B* from 0 to 511, and each
+of the six sums of an error-line word is clamped before the word is stored::
+
+    stored = min(max(sum, -B), B)
+
+*B* = 0 stores all zeros, so the next row gets no error from above. Since
+every sum lies within -288 to 288, any *B* of 288 or more stores the sums
+unchanged and gives exactly the frozen chip's codes. That includes the reset
+value, 511. Only the stored error is bounded. ``e7``, passed to the next
+pixel of the same row, is used as it is. All four lanes use the same *B*,
+and a row is stored entirely with the bound that is in force when its last
+word is written back (see the Woodchuck interface, section Order of
+operations). The frozen chip stores the sums as they are and ignores writes
+to 0x10.
+
+As an example, take one error-line word and *B* = 16:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - slot
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+   * - sum
+     - -288
+     - -40
+     - -16
+     - 0
+     - 15
+     - 200
+   * - stored
+     - -16
+     - -16
+     - -16
+     - 0
+     - 15
+     - 16
+
+With slot *k* in bits 10 *k* + 9 to 10 *k*, bits 59:0 of the word are
+0x3200F003F0F62E0 before the clamp and 0x0400F003F0FC3F0 as stored. The
+pixel below slot 0 then reads -16 from above instead of -288.
 
 Structure
 ---------
@@ -409,6 +459,52 @@ TopMetal1 straps stop 2 um short of each SRAM, clear of the 1.64 um spacing
 of TopMetal1 to the SRAM's own straps. No supply strap uses Metal2 to
 Metal5. The grid is fed only from the VDD and VSS pads. Static
 IR drop stays within 3% of the supply per rail.
+
+Each of the five core supply pairs has straps of its own from the pad to its
+ring. The VDD ring is the outer one, so a VDD pad's strap runs on TopMetal2
+from the pad's TopMetal2 pin (65 um wide) straight onto the ring. A VSS pad's
+strap starts on the pad's TopMetal1 rail, the inner 18 um of the I/O cell,
+and crosses the VDD ring: on the north and south sides it stays on TopMetal1
+under the VDD ring's TopMetal2 edge and drops onto the VSS ring through
+TopVia2 arrays, and on the west side, where both ring edges are TopMetal1,
+it runs on TopMetal2 with TopVia2 arrays at both ends. The ring's own
+connections to the pad ring's rails are TopMetal2 straps on the west and
+east sides only, so without these straps the north and south pads would reach
+the core only through the I/O cells' rails. The IR analysis is fed at the
+straps, one point per pad, and does not count on the rails between pads.
+
+Corners
+-------
+
+Timing is signed off at three corners. The kit gives the SRAMs' fast view
+only at -55 C, so the fast corner pairs the standard cells and pads at
+1.32 V and -40 C with the SRAMs at 1.32 V and -55 C.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - corner
+     - standard cells
+     - SRAMs
+     - pads
+   * - slow
+     - 1.08 V, 125 C
+     - 1.08 V, 125 C
+     - 1.08 V, 3.0 V, 125 C
+   * - typical
+     - 1.20 V, 25 C
+     - 1.20 V, 25 C
+     - 1.2 V, 3.3 V, 25 C
+   * - fast
+     - 1.32 V, -40 C
+     - 1.32 V, -55 C
+     - 1.32 V, 3.6 V, -40 C
+
+The SRAMs' timing at the fast corner, their clock-to-output for hold at the
+registers they feed and their own input hold, therefore rests on the kit's
+-55 C figures. The kit has no -40 C view to compare them with, and none is
+made here.
 
 Budgets
 -------

@@ -1,0 +1,113 @@
+# Woodchuck chip with the error-bound change, an ECO on the frozen chip's database
+include = "signoff/woodchuck_eco.limits.toml"
+design = "build/bound/src/design.json"
+patience = 4
+
+# The patched RTL's synthesis, and the change's own database and GDS
+[files]
+synth = "build/bound/synth/1_2_yosys.v"
+odb = "build/bound/results/6_final.odb"
+gds = "build/bound/results/6_final_sealed.gds"
+
+# pad views per corner
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# error line, overlap table, decision line
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/woodchuck_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/woodchuck_shift.sdc"]
+
+# Scan capture: every tree runs from core_clk, so paths between the trees are
+# timed for hold. The capture clock and its port budgets come from the limits.
+[[mode]]
+name = "capture"
+sdc = ["constraints/woodchuck_capture.sdc"]
+
+# Scan
+# Every flop becomes a scan flop after floorplanning, and the chains are
+# stitched after global placement.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+stage = "layout"
+reason = "scan flops replace every flop after floorplanning, and the four chains are stitched after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "sg13g2_dllrq_1 lockup latches where a scan chain passes from one clock tree to the next"
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is asserted asynchronously and released by a two-flop reset synchronizer on each domain's clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["head_ready"]
+reason = "slow level from the head driver into a two-flop synchronizer on head_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_pix_fifo.write_gray*", "u_core.u_pix_fifo.write_binary*", "u_core.u_drop_fifo.write_gray*", "u_core.u_drop_fifo.write_binary*"]
+reason = "Gray-coded write pointers into the reading domain; synthesis merges the top Gray bit with the equal top bit of the binary count"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_pix_fifo.read_gray*", "u_core.u_pix_fifo.read_binary*", "u_core.u_drop_fifo.read_gray*", "u_core.u_drop_fifo.read_binary*"]
+reason = "Gray-coded read pointers back into the writing domain; synthesis merges the top Gray bit with the equal top bit of the binary count"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_reset_core.stage2_reg"]
+reason = "core-ready level, the core domain's synchronized reset, into the pixel domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_parser.error_reg"]
+reason = "core error flag, a level until a register write clears it, into the pixel domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_pix_fifo.g_word*", "u_core.u_drop_fifo.g_word*"]
+reason = "FIFO words are read only at addresses that the synchronized write pointer shows as written"
+
+# Output pads
+# The board load of 10 pF lies above the pads' own Liberty limits (2.1 to
+# 6.5 pF, 1.2 ns), though their delay tables reach 30 pF, so the pad pins are
+# held to the tables' range.
+[[timing.macro_pin]]
+name = ["g_drop_d*.u_pad/u_pad/pad", "u_pad_drop_valid/u_pad/pad", "u_pad_drop_clk/u_pad/pad", "u_pad_host_pause/u_pad/pad", "u_pad_host_error/u_pad/pad"]
+reason = "sg13g2_IOPadOut16mA drives the specification's 10 pF board load, beyond its Liberty max_capacitance but inside its delay tables"
+
+# Supply
+# The core grid is fed from the core supply pads. The ring reaches the pad
+# ring's rails only through the TopMetal2 straps on the west and east sides,
+# so each pad's feed point is the strap end nearest to it.
+[power]
+sources.VDD = [["TopMetal2", 283.0, 1296.99], ["TopMetal2", 283.0, 442.0], ["TopMetal2", 2257.0, 442.0], ["TopMetal2", 2257.0, 2150.99]]
+sources.VSS = [["TopMetal2", 303.0, 1323.65], ["TopMetal2", 303.0, 373.65], ["TopMetal2", 2237.0, 373.65], ["TopMetal2", 2237.0, 2088.65]]
