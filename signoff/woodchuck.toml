@@ -116,5 +116,5 @@ reason = "sg13g2_IOPadOut16mA drives the specification's 10 pF board load, beyon
 # end, one point per pad (build/flow/results/.../base/2_pad_feeds.txt). The
 # I/O cells' rails between the pads are not modelled.
 [power]
-sources.VDD = [["TopMetal2", 1317.0, 2255.5], ["TopMetal2", 747.0, 284.5], ["TopMetal2", 1127.0, 284.5], ["TopMetal2", 2077.0, 284.5], ["TopMetal2", 284.5, 1239.25]]
-sources.VSS = [["TopMetal1", 1397.08, 2237.0], ["TopMetal1", 830.08, 303.0], ["TopMetal1", 1321.48, 303.0], ["TopMetal1", 2153.08, 303.0], ["TopMetal2", 303.0, 1319.52]]
+sources.VDD = [["TopMetal2", 1294.33, 2255.5], ["TopMetal2", 724.33, 284.5], ["TopMetal2", 1104.33, 284.5], ["TopMetal2", 2054.33, 284.5], ["TopMetal2", 284.5, 1230.88]]
+sources.VSS = [["TopMetal1", 1433.31, 2237], ["TopMetal1", 864.81, 303], ["TopMetal1", 1290.47, 303], ["TopMetal1", 2186.38, 303], ["TopMetal2", 303, 1319.52]]

@@ -12,7 +12,10 @@
 #     TopMetal2 with TopVia2 arrays at both ends on the west, where the
 #     rail and the ring are TopMetal1.
 # Straps keep 2 um (TopMetal2) or 1.64 um (TopMetal1) off every shape of the
-# other net and stop 2 um short of the other supply's rail in the pad.
+# other net and stop 2 um short of the other supply's rail in the pad. Each
+# strap is at most 28 um wide, with 3 um between straps: top metal wider than
+# 30 um needs slits (Slt.c.TM1, Slt.c.TM2), and a trial of 65 um and 30.5 um
+# straps broke that rule on every pad.
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -44,9 +47,9 @@ proc ring_edge {net side} {
   utl::error FLW 951 "No [$net getName] ring edge on the $side side."
 }
 
-# Free intervals of [lo, hi] along one axis, after the other net's shapes on
-# a layer that overlap the band [band_lo, band_hi] across it, each widened by
-# the spacing
+# Straps in [lo, hi] along one axis: the free intervals left by the other
+# net's shapes on a layer that overlap the band [band_lo, band_hi] across it,
+# each widened by the spacing, cut into straps of at most 28 um
 proc free_intervals {net layer axis lo hi band_lo band_hi spacing} {
   set taken {}
   foreach swire [$net getSWires] {
@@ -83,26 +86,78 @@ proc free_intervals {net layer axis lo hi band_lo band_hi spacing} {
   if {$start < $hi} {
     lappend free [list $start $hi]
   }
-  set wide {}
+  set straps {}
   foreach span $free {
-    if {[lindex $span 1] - [lindex $span 0] >= [um 10]} {
-      lappend wide $span
+    lassign $span a0 a1
+    if {$a1 - $a0 < [um 10]} {
+      continue
+    }
+    set count [expr {int(ceil(double($a1 - $a0 + [um 3]) / [um 31]))}]
+    set width [expr {($a1 - $a0 - ($count - 1) * [um 3]) / $count}]
+    for {set index 0} {$index < $count} {incr index} {
+      set start [expr {$a0 + $index * ($width + [um 3])}]
+      lappend straps [list $start [expr {$start + $width}]]
     }
   }
-  return $wide
+  return $straps
 }
 
-# TopVia2 array over the overlap of two rectangles, at the pitch of the
-# kit's via rule (1.96 um) and with the single via's 0.95 um of metal
+# TopVia2 array over a rectangle, at the pitch of the kit's via rule
+# (1.96 um) and with the single via's 0.95 um of metal. A trial put cuts over
+# the ring vias of the grid's own TopMetal1 straps, which merged into cuts of
+# the wrong size (TV2.a, TV2.b), so a place within 1.06 um of an existing
+# cut is skipped.
 proc via_array {swire x0 y0 x1 y1} {
-  set via [[ord::get_db_tech] findVia TopVia2EWNS]
+  set tech [ord::get_db_tech]
+  set via [$tech findVia TopVia2EWNS]
+  set cut_layer [$tech findLayer TopVia2]
   set via_pitch [um 1.96]
   set via_half [um 0.95]
+  set cut_reach [expr {[um 0.45] + [um 1.06]}]
+
+  set cuts {}
+  foreach net [list [[ord::get_db_block] findNet VDD] [[ord::get_db_block] findNet VSS]] {
+    foreach wire [$net getSWires] {
+      foreach box [$wire getWires] {
+        if {![$box isVia]} {
+          continue
+        }
+        set shape [$box getTechVia]
+        if {$shape == "NULL"} {
+          set shape [$box getBlockVia]
+        }
+        lassign [$box getViaXY] via_x via_y
+        foreach cut [$shape getBoxes] {
+          if {[$cut getTechLayer] != $cut_layer} {
+            continue
+          }
+          set c0 [expr {$via_x + [$cut xMin]}]
+          set c1 [expr {$via_y + [$cut yMin]}]
+          set c2 [expr {$via_x + [$cut xMax]}]
+          set c3 [expr {$via_y + [$cut yMax]}]
+          if {$c2 > $x0 - $cut_reach && $c0 < $x1 + $cut_reach && $c3 > $y0 - $cut_reach && $c1 < $y1 + $cut_reach} {
+            lappend cuts [list $c0 $c1 $c2 $c3]
+          }
+        }
+      }
+    }
+  }
+
   set count 0
   for {set x [expr {$x0 + $via_half}]} {$x + $via_half <= $x1} {incr x $via_pitch} {
     for {set y [expr {$y0 + $via_half}]} {$y + $via_half <= $y1} {incr y $via_pitch} {
-      odb::dbSBox_create $swire $via $x $y STRIPE
-      incr count
+      set clear 1
+      foreach cut $cuts {
+        lassign $cut c0 c1 c2 c3
+        if {$x + $cut_reach > $c0 && $x - $cut_reach < $c2 && $y + $cut_reach > $c1 && $y - $cut_reach < $c3} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        odb::dbSBox_create $swire $via $x $y STRIPE
+        incr count
+      }
     }
   }
   return $count
@@ -192,14 +247,15 @@ foreach inst [$block getInsts] {
       odb::dbSBox_create $swire $layer $band_lo $a0 $band_hi $a1 STRIPE
     }
 
-    # Ring end: a via where strap and ring lie on different layers
+    # Ring end: a via where strap and ring lie on different layers, inside
+    # both shapes
     if {$layer != [$ring getTechLayer]} {
       set r0 [expr {min($ring_near, $ring_far)}]
       set r1 [expr {max($ring_near, $ring_far)}]
       if {$axis eq "x"} {
-        incr vias [via_array $swire $a0 $r0 $a1 $r1]
+        incr vias [via_array $swire [expr {max($a0, [$ring xMin])}] $r0 [expr {min($a1, [$ring xMax])}] $r1]
       } else {
-        incr vias [via_array $swire $r0 $a0 $r1 $a1]
+        incr vias [via_array $swire $r0 [expr {max($a0, [$ring yMin])}] $r1 [expr {min($a1, [$ring yMax])}]]
       }
     }
 
@@ -211,8 +267,9 @@ foreach inst [$block getInsts] {
     }
   }
 
-  # Feed point for the IR analysis: the middle of the widest span, 3 um
-  # inside the pad's end of the strap
+  # Feed point for the IR analysis: the middle of the widest strap, 3 um
+  # inside its pad end. The analysis feeds the pad there alone, because the
+  # pad cell's own metal between its straps is not in the database.
   set widest [lindex [lsort -integer -decreasing -command {apply {{a b} {
     expr {([lindex $a 1] - [lindex $a 0]) - ([lindex $b 1] - [lindex $b 0])}}}} $spans] 0]
   set middle [expr {([lindex $widest 0] + [lindex $widest 1]) / 2}]
@@ -222,10 +279,7 @@ foreach inst [$block getInsts] {
   } else {
     set point [list $feed_depth $middle]
   }
-  set width 0
-  foreach span $spans {
-    incr width [expr {[lindex $span 1] - [lindex $span 0]}]
-  }
+  set width [expr {[lindex $widest 1] - [lindex $widest 0]}]
   lappend feeds [format "%s %s %s %.2f %.2f %.2f" [$net getName] [$inst getName] [$layer getName] \
     [expr {[lindex $point 0] / double($dbu)}] [expr {[lindex $point 1] / double($dbu)}] \
     [expr {$width / double($dbu)}]]
@@ -233,7 +287,7 @@ foreach inst [$block getInsts] {
 }
 
 # Feed points, one line per pad: net, pad, strap layer, x and y in um, and
-# the strap's total width in um
+# the width in um of the strap that holds the point
 set out [open $::env(RESULTS_DIR)/2_pad_feeds.txt w]
 puts $out [join $feeds "\n"]
 close $out
