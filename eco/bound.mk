@@ -9,7 +9,7 @@ BOUND_SRC = $(BOUND)/src
 # Patches apply in name order, each with patch -p1 in the copy's root.
 BOUND_PATCHES = $(sort $(wildcard eco/*.patch))
 
-.PHONY: bound-source bound-bench bound-model-test
+.PHONY: bound-source bound-bench bound-model-test bound-mutants
 
 # The copy is made afresh each time, so that it always matches the patches.
 # Its design.json names the copied files by their path from the repository
@@ -29,3 +29,92 @@ bound-model-test: bound-source
 
 bound-bench: bound-source
 	$(SIGNOFF) run signoff/woodchuck_eco.toml -j 8 --only lock,design,bench --out build/signoff/bound_bench
+
+# Synthesis of the patched copy
+# The project's own synthesis in a flow variant of its own, on the patched
+# RTL. Its netlist is the change's files.synth and the source of the cones
+# that the ECO copies into the frozen database.
+BOUND_VARIANT = bound
+BOUND_RESULTS = build/flow/results/ihp-sg13g2/woodchuck/$(BOUND_VARIANT)
+BOUND_LOGS    = build/flow/logs/ihp-sg13g2/woodchuck/$(BOUND_VARIANT)
+BOUND_REPORTS = build/flow/reports/ihp-sg13g2/woodchuck/$(BOUND_VARIANT)
+BOUND_CORES  ?= 4
+BOUND_STAGE   = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+                DESIGN_CONFIG=$(abspath flow/config.mk) NUM_CORES=$(BOUND_CORES) \
+                FLOW_VARIANT=$(BOUND_VARIANT)
+BOUND_SYNTH   = $(BOUND_RESULTS)/1_2_yosys.v
+FROZEN_SYNTH  = build/flow/results/ihp-sg13g2/woodchuck/base/1_2_yosys.v
+BOUND_SCRIPTS = flow/scripts/bound_cones.tcl flow/scripts/bound_edit.tcl \
+                flow/scripts/bound_extract.tcl flow/scripts/bound_repair.tcl \
+                flow/scripts/repair_parasitics.tcl flow/scripts/route.tcl
+BOUND_GDS     = $(BOUND_RESULTS)/6_final_sealed.gds
+
+.PHONY: bound-synth bound-db bound-scan-sim bound-signoff
+
+bound-synth: $(BOUND_SYNTH)
+
+$(BOUND_SYNTH): $(FROZEN_SYNTH) $(wildcard rtl/*.sv) $(BOUND_PATCHES) flow/scripts/synth.tcl flow/config.mk
+	$(MAKE) --no-print-directory bound-source
+	rm -f $(BOUND_RESULTS)/1_1_yosys_canonicalize.rtlil $@
+	$(BOUND_STAGE) VERILOG_FILES="$$(echo $(abspath $(BOUND_SRC))/rtl/*.sv)" $(abspath $@)
+	mkdir -p $(BOUND_REPORTS)
+	$(PYTHON) eco/bound_cells.py $(FROZEN_SYNTH) $@ | tee $(BOUND_REPORTS)/bound_cells.txt
+
+# The frozen synthesis, for the count of added cells
+$(FROZEN_SYNTH):
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) \
+	  NUM_CORES=$(BOUND_CORES) $(abspath $@)
+
+# The change on the frozen chip's final database
+# Four sessions: the cones are read from the patched netlist, copied into
+# the frozen database and placed, the edited database is extracted, and the
+# new cells are repaired and routed. The flow's finish and GDS stages then
+# run in this variant as they do for the frozen chip.
+$(BOUND_RESULTS)/5_route.odb: $(REPAIR_RESULTS)/6_final.odb $(BOUND_SYNTH) $(BOUND_SCRIPTS)
+	rm -f $(BOUND_RESULTS)/5_* $(BOUND_RESULTS)/6_*
+	rm -rf $(BOUND_LOGS)
+	mkdir -p $(BOUND_LOGS)
+	cp $(REPAIR_RESULTS)/6_final.odb $(BOUND_RESULTS)/5_bound_in.odb
+	cp $(REPAIR_RESULTS)/6_final.sdc $(BOUND_RESULTS)/5_bound_in.sdc
+	$(BOUND_STAGE) run RUN_SCRIPT=$(abspath flow/scripts/bound_cones.tcl) \
+	  RUN_LOG_NAME_STEM=5_1_bound_cones
+	test -s $(BOUND_RESULTS)/5_bound_cones.tcl
+	$(BOUND_STAGE) run RUN_SCRIPT=$(abspath flow/scripts/bound_edit.tcl) \
+	  RUN_LOG_NAME_STEM=5_2_bound_edit
+	test -s $(BOUND_RESULTS)/5_bound_edit.odb
+	$(BOUND_STAGE) CORNERS="slow typ fast" run RUN_SCRIPT=$(abspath flow/scripts/bound_extract.tcl) \
+	  RUN_LOG_NAME_STEM=5_3_bound_extract
+	test -s $(BOUND_RESULTS)/5_bound_edit_slow.spef
+	$(BOUND_STAGE) CORNERS="slow typ fast" run RUN_SCRIPT=$(abspath flow/scripts/bound_repair.tcl) \
+	  RUN_LOG_NAME_STEM=5_4_bound_repair
+	cp $(BOUND_RESULTS)/5_bound_in.sdc $(BOUND_RESULTS)/5_route.sdc
+	test -s $@
+
+$(BOUND_RESULTS)/6_final.gds: $(BOUND_RESULTS)/5_route.odb
+	$(BOUND_STAGE) do-finish
+	$(BOUND_STAGE) do-gds
+	test -s $@
+
+$(BOUND_RESULTS)/6_final.odb: $(BOUND_RESULTS)/6_final.gds
+
+# Seal ring and fill as for the frozen chip
+$(BOUND_GDS): $(BOUND_RESULTS)/6_final.gds flow/scripts/seal_fill.py
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \
+	  $(KLAYOUT) -n sg13g2 -zz -r flow/scripts/seal_fill.py \
+	  -rd input=$< -rd output=$@ -rd keepout="$(KEEPOUT_BOX)" \
+	  2>&1 | tee $(BOUND_LOGS)/6_seal_fill.log
+	test -s $@
+
+bound-db: $(BOUND_GDS)
+
+bound-signoff: $(BOUND_GDS)
+	$(SIGNOFF) run signoff/woodchuck_eco.toml -j 8 --out build/signoff/woodchuck_eco
+
+# The scan shift simulation traces the chains from the netlist itself, so the
+# change's netlist is all that it needs.
+bound-scan-sim: $(BOUND_GDS)
+	scripts/scan_shift_sim.sh $(BOUND_RESULTS)/6_final.v
+
+# Bench, coverage and mutants of the patched copy, as CI runs them
+bound-mutants: bound-source
+	$(SIGNOFF) run signoff/woodchuck_eco.toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/bound_mutants

@@ -23,6 +23,8 @@ step() {
 # Function
 step model make model-test
 step bench make mutants
+step bound-model make bound-model-test
+step bound-bench make bound-mutants
 
 # Flow to global placement, then constraints and floorplan
 step place make place
