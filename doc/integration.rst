@@ -34,6 +34,15 @@ cells. Inputs are ``sg13g2_IOPadIn`` and outputs ``sg13g2_IOPadOut16mA``. The
 Every side has at least one supply pair. The east side's I/O pair sits in the
 two lowest slots, which face the keep-out, and the 18 outputs are above it.
 
+Each core supply pad has its own straps to the core ring: three TopMetal2
+straps from a VDD pad's TopMetal2 pin onto the outer ring, and TopMetal1 (north
+and south) or TopMetal2 (west) straps from a VSS pad's inner rail onto the
+inner ring. The straps are at most 28 um wide, under the kit's 30 um limit for
+unslotted top metal. The IR analysis of sign-off feeds each pad at one of its
+straps and does not count on the I/O cells' rails between pads, and
+``make pad-current`` reports each pad's current against that strap's DC
+limit.
+
 Analog keep-out
 ---------------
 
@@ -78,6 +87,31 @@ The chip is one flat level, so the whole static IR-drop budget of 3% per rail
 belongs to the die: the drop is measured from the VDD and VSS pads to every
 cell. Package and board drops come on top of it and are not part of this
 budget.
+
+Kit notes
+---------
+
+Three limits of the kit's views and of the sign-off checks that read them
+apply to the whole die:
+
+* The kit's LEF gives no ``ANTENNAGATEAREA`` for the inputs of
+  ``sg13g2_IOPadOut16mA`` (``c2p``) or for ``bondpad_70x70``, so sign-off's
+  antenna check finds no gate to judge on the 20 nets into the output pads
+  or on the 60 nets between the signal pads and their bond pads. Every
+  other net is judged.
+* The DRC deck reports markers inside the pad cells where a bond pad meets
+  its I/O cell (Pad.fR on Metal2 to TopMetal2). Sign-off treats the kit's
+  pad cells and SRAMs as black boxes and does not count them: 950 such
+  markers in run r09.
+* The kit's SRAM timing has no -40 C view, so the fast corner pairs the
+  standard cells and pads at -40 C with the SRAMs at -55 C, as the
+  specification's corner table gives.
+
+The routing check of the sign-off command counts the chip's ports, and a
+padded chip's ports lie on its bond pads, which the kit draws on TopMetal2.
+That item stays open as a fault of the command. The project's floorplan
+check stands in: no signal wire above Metal5, and no port pin above Metal5
+off its own bond pad.
 
 Hand-off views
 --------------

@@ -110,3 +110,13 @@ over the core.
      - not run
      - not measured
      - `r10 <r10_third_round.rst>`_
+   * - r12
+     - base-flow trials: estimates, test trees, drop outputs, pad straps;
+       trial 2 to detailed route
+     - +0.21 (repair stage's extraction, before the repair)
+     - 0
+     - +0.030 (fast)
+     - 0
+     - 0 (router); pad bands clean of strap markers
+     - not measured
+     - `r12 <r12_base_closure.rst>`_
