@@ -110,6 +110,16 @@ over the core.
      - not run
      - not measured
      - `r10 <r10_third_round.rst>`_
+   * - r11
+     - GDS from a clean checkout with the locked capture mode, whole
+       sign-off (baseline)
+     - +0.41
+     - 0
+     - +0.086 (fast)
+     - 0
+     - 0 (sign-off)
+     - 0.743 (58%)
+     - `r11 <r11_baseline.rst>`_
    * - r12
      - base-flow trials: estimates, test trees, drop outputs, pad straps;
        trial 2 to detailed route
