@@ -354,6 +354,24 @@ source $::env(WOODCHUCK_SHIFT_SDC)
 set_input_delay -clock core_clk -max 0.0 [get_ports {pix_d[*]}]
 set_max_delay $pixel_budget -ignore_clock_latency -from [get_ports {pix_d[*]}]
 repair_timing_helper -hold
+
+# Pixel inputs, with more margin
+# Their shift hold lost 0.10 ns from this estimate to sign-off's extraction
+# in run r13 (pix_d[13] at -0.021 ns, fast), and the repair on the routed
+# database leaves input ports alone. So the paths from pix_d alone are
+# repaired again to 0.2 ns, with every other path held out for the moment.
+set other_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {![string match "pix_d*" [get_full_name $port]]} {
+    lappend other_inputs $port
+  }
+}
+set_false_path -hold -from [all_registers]
+set_false_path -hold -from $other_inputs
+repair_timing -hold -hold_margin 0.2 -setup_margin $::env(SETUP_SLACK_MARGIN) \
+  -repair_tns 100 -match_cell_footprint -verbose
+unset_path_exceptions -hold -from [all_registers]
+unset_path_exceptions -hold -from $other_inputs
 unset_path_exceptions -from [get_ports {pix_d[*]}]
 unset_case_analysis [get_ports rst_n]
 unset_path_exceptions -from [get_ports pix_valid]

@@ -3,7 +3,7 @@
 # The specification's limits allow 150 ps of slew at a clock pin at the
 # typical corner. The routed tree has a few leaf nets whose sinks lie far
 # apart. Each gets a second buffer (sg13g2_buf_16) beside the group of its
-# sinks around the one furthest from the driver.
+# sinks around its worst clock pin.
 #
 # repair_clock_plan (repair_extract.tcl, with the routed parasitics read) writes one
 # line per leaf net: net, slew, buffer location in um, and the sink pins that
@@ -18,8 +18,9 @@ set repair_clock_slew_target 0.140
 proc repair_clock_plan {path corner} {
   set block [ord::get_db_block]
   set plan [open $path w]
-  set done [dict create]
-  set nets 0
+
+  # Worst register clock pin of each net over the target
+  set worst [dict create]
   foreach clock_pin [get_pins -hierarchical */CLK] {
     # Register clock pins only, which the limit names; a clock gate's input
     # is left to the tree.
@@ -36,55 +37,61 @@ proc repair_clock_plan {path corner} {
     if {$slew <= $::repair_clock_slew_target} {
       continue
     }
-    set net [get_nets -of_objects $clock_pin]
-    set net_name [get_full_name $net]
-    if {[dict exists $done $net_name]} {
-      continue
+    set net_name [get_full_name [get_nets -of_objects $clock_pin]]
+    if {![dict exists $worst $net_name] || $slew > [lindex [dict get $worst $net_name] 0]} {
+      dict set worst $net_name [list $slew $clock_pin]
     }
-    dict set done $net_name 1
-    set driver [lindex [get_pins -of_objects $net -filter "direction==output"] 0]
-    set box [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getBBox]
-    set origin_x [$box xMin]
-    set origin_y [$box yMin]
+  }
+
+  set nets 0
+  dict for {net_name entry} $worst {
+    lassign $entry slew clock_pin
+    set net [get_nets $net_name]
     set loads {}
     foreach load [get_pins -of_objects $net -filter "direction==input"] {
       set box [[sta::sta_to_db_inst [get_cells -of_objects $load]] getBBox]
-      set distance [expr {abs([$box xMin] - $origin_x) + abs([$box yMin] - $origin_y)}]
-      lappend loads [list $distance [get_full_name $load] [$box xMin] [$box yMin]]
+      lappend loads [list [get_full_name $load] [$box xMin] [$box yMin]]
     }
-    set loads [lsort -real -decreasing -index 0 $loads]
-    # The sinks within 100 um of the one furthest from the driver move to
-    # the new buffer, at most half of them, and the buffer goes to the
-    # moved sink nearest to their centre, so that it lands in a row and
-    # never over a macro; legalisation moves it aside.
-    lassign [lindex $loads 0] - - far_x far_y
-    set far {}
+    # The sinks within 100 um of the worst clock pin move to the new buffer,
+    # at most half of them, and the buffer goes to the moved sink nearest to
+    # their centre, so that it lands in a row and never over a macro;
+    # legalisation moves it aside. Run r13 anchored the group on the sink
+    # furthest from the driver instead, which on one net was the previous
+    # round's buffer: three rounds each buffered that buffer again, and the
+    # register that was over the target stayed at 316 ps.
+    set anchor [[sta::sta_to_db_inst [get_cells -of_objects $clock_pin]] getBBox]
+    set far_x [$anchor xMin]
+    set far_y [$anchor yMin]
+    set near {}
     foreach entry $loads {
-      if {[llength $far] >= max(1, [llength $loads] / 2)} {
+      set distance [expr {abs([lindex $entry 1] - $far_x) + abs([lindex $entry 2] - $far_y)}]
+      lappend near [list $distance {*}$entry]
+    }
+    set far {}
+    foreach entry [lsort -real -index 0 $near] {
+      if {[llength $far] >= max(1, [llength $loads] / 2) || [lindex $entry 0] > 100000} {
         break
       }
-      if {abs([lindex $entry 2] - $far_x) + abs([lindex $entry 3] - $far_y) <= 100000} {
-        lappend far $entry
-      }
+      lappend far [lrange $entry 1 end]
     }
     set sx 0
     set sy 0
     foreach entry $far {
-      set sx [expr {$sx + [lindex $entry 2]}]
-      set sy [expr {$sy + [lindex $entry 3]}]
+      set sx [expr {$sx + [lindex $entry 1]}]
+      set sy [expr {$sy + [lindex $entry 2]}]
     }
     set cx [expr {$sx / [llength $far]}]
     set cy [expr {$sy / [llength $far]}]
     set best ""
     foreach entry $far {
-      set d [expr {abs([lindex $entry 2] - $cx) + abs([lindex $entry 3] - $cy)}]
+      set d [expr {abs([lindex $entry 1] - $cx) + abs([lindex $entry 2] - $cy)}]
       if {$best eq "" || $d < $best} {
         set best $d
-        set x [lindex $entry 2]
-        set y [lindex $entry 3]
+        set x [lindex $entry 1]
+        set y [lindex $entry 2]
       }
     }
-    puts $plan [list $net_name $slew $x $y [lmap entry $far {lindex $entry 1}] [llength $loads]]
+    puts $plan [list $net_name $slew $x $y [lmap entry $far {lindex $entry 0}] [llength $loads]]
     incr nets
   }
   close $plan

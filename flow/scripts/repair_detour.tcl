@@ -79,6 +79,27 @@ proc repair_violating_nets {report} {
 proc repair_detour_repair {report est_caps corner base_margin} {
   set scene [sta::find_scene $corner]
   set max_length [rsz::find_max_wire_length]
+
+  # Nets repaired in earlier rounds
+  # A net that is still over its limit after a round's repair gets 20% more
+  # margin for each earlier round that repaired it. In run r13 lane 1's T
+  # read enable (an sg13g2_inv_1 driving 0.68 ns at slow against 0.595) was
+  # repaired at 30% in three rounds, and the estimate never showed it over.
+  set earlier [dict create]
+  for {set round 1} {$round < $::env(REPAIR_ROUND)} {incr round} {
+    set path $::env(REPORTS_DIR)/repair_electrical_before_${round}_detour.log
+    if {![file exists $path]} {
+      continue
+    }
+    set in [open $path]
+    while {[gets $in line] >= 0} {
+      if {[string match "#*" $line] || [string match "* skipped: *" $line]} {
+        continue
+      }
+      dict incr earlier [lindex $line 0]
+    }
+    close $in
+  }
   set repaired 0
   set skipped 0
   set log [open [file rootname $report]_detour.log w]
@@ -114,7 +135,8 @@ proc repair_detour_repair {report est_caps corner base_margin} {
     # The estimate sees about 1/detour of the extracted figure, so the
     # repair aims at 1/(1.15 x detour) of the limit on the estimate.
     set margin [expr {round(100.0 * (1.0 - 1.0 / (1.15 * $detour)))}]
-    set margin [expr {min(90, max($base_margin, $margin))}]
+    set extra [expr {[dict exists $earlier $name] ? 20 * [dict get $earlier $name] : 0}]
+    set margin [expr {min(90, max($base_margin, $margin) + $extra)}]
     set length [expr {$max_length / $detour}]
     puts $log [format "%s %.2f %.2f %d %.0f" $name $ratio $detour $margin \
                  [sta::distance_sta_ui $length]]
