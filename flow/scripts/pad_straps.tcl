@@ -47,6 +47,17 @@ proc ring_edge {net side} {
   utl::error FLW 951 "No [$net getName] ring edge on the $side side."
 }
 
+# A coordinate on the kit's 5 nm drawing grid, moved up (1) or down (-1).
+# Run r13's straps, cut from 65 um into three, ended off that grid
+# (topmetal2_drw_Offgrid, 40 markers).
+proc on_grid {value direction} {
+  set grid [um 0.005]
+  if {$direction > 0} {
+    return [expr {(($value + $grid - 1) / $grid) * $grid}]
+  }
+  return [expr {($value / $grid) * $grid}]
+}
+
 # Straps in [lo, hi] along one axis: the free intervals left by the other
 # net's shapes on a layer that overlap the band [band_lo, band_hi] across it,
 # each widened by the spacing, cut into straps of at most 28 um
@@ -96,7 +107,7 @@ proc free_intervals {net layer axis lo hi band_lo band_hi spacing} {
     set width [expr {($a1 - $a0 - ($count - 1) * [um 3]) / $count}]
     for {set index 0} {$index < $count} {incr index} {
       set start [expr {$a0 + $index * ($width + [um 3])}]
-      lappend straps [list $start [expr {$start + $width}]]
+      lappend straps [list [on_grid $start 1] [on_grid [expr {$start + $width}] -1]]
     }
   }
   return $straps
