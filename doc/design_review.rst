@@ -35,8 +35,8 @@ run records.
      - high
      - Lane 3's strip is about 171 um tall, putting the E3/T3 pin edge near
        y 290 um with a 40 um channel above the keep-out.
-     - floorplan check in CI; placement and routing of runs r01 to r07 and
-       r09
+     - floorplan check in CI; placement and routing of runs r01 to r07,
+       r09, r11 and r13
    * - R3
      - Back-to-back macros placed touching leave Metal2 shapes 0.05 um apart
        (rule 0.21 um), and D2 against T3 shorts VDD to VSS on their Metal4
@@ -45,8 +45,9 @@ run records.
      - At least 5 um between the backs of every pair. TopMetal1 straps stop at
        each macro edge.
      - floorplan check in CI; LVS clean in the whole sign-offs of runs r04,
-       r06, r07 and r09; DRC of runs r06, r07 and r09 clean (the SRAMs
-       are black boxes to its deck)
+       r06, r07, r09, r11 and r13; DRC of runs r06, r07, r09 and r11 clean
+       (the SRAMs are black boxes to its deck), r13's markers all on the new
+       pad straps
    * - R4
      - A word dropped on overflow shifts the row by one, so a pixel word is
        read as a header that can decode as a table load.
@@ -93,9 +94,9 @@ run records.
      - low
      - TopMetal2 joins TopMetal1 only. TopMetal1 joins the rails and the SRAM
        supply columns.
-     - sign-off grid check, passed on runs r03 to r07 and r09; static IR
-       drop 0.26% on VDD and 0.24% on VSS in runs r06, r07 and r09 (limit
-       3%)
+     - sign-off grid check, passed on runs r03 to r07, r09, r11 and r13;
+       static IR drop 0.26% on VDD and 0.24% on VSS in runs r06 to r11,
+       0.25% and 0.22% in r13, fed at every core supply pad (limit 3%)
    * - S1
      - On a right-to-left row the table index {x-1, x, x+1} names the wrong
        neighbor as the one behind, so every second row uses the wrong entry.

@@ -91,7 +91,8 @@ Own checks
 ----------
 
 The scan chains, the four-state behaviour after reset, the supply current
-density and the utilization are checked by the project's own scripts,
+density, the pad straps' current and the utilization are checked by the
+project's own scripts,
 because sign-off does not make those checks.
 Each is seen to fail on a bad input in ``make checks-self-test`` or
 ``make check-bad-case``:
@@ -121,3 +122,16 @@ Each is seen to fail on a bad input in ``make checks-self-test`` or
   r09's at 0.197.
 * ``scripts/utilization.tcl``: cells and macros over the core at the start;
   bad input: a target of 60%.
+* ``scripts/pad_current.py``: the current that leaves each core supply
+  pad's feed point in sign-off's IR run, against the DC limit of the strap
+  that holds the point (its width times the layer's DCCURRENTDENSITY); bad
+  input: 250 mA through a 10 um TopMetal2 strap.
+
+``scripts/clock_tree_report.tcl`` (``make clock-report``) is a report, not a
+check: at each corner, in a session of its own, it gives every clock's
+insertion delay to its registers and SRAM clock pins, the skew over all
+sinks and within each lane, the lead of each SRAM's clock pin on its lane's
+registers, and the skew of ``core_clk``'s gated branches against its free
+tree. It fails when an input is missing, a SPEF cannot be read, a clock pin
+has no parasitics or a clock has no sinks (seen on a missing SPEF, a SPEF cut
+to its header and a SPEF without one leaf net).

@@ -130,3 +130,23 @@ over the core.
      - 0 (router); pad bands clean of strap markers
      - not measured
      - `r12 <r12_base_closure.rst>`_
+   * - r13
+     - GDS from a clean checkout with the base-flow fixes and pad straps,
+       whole sign-off
+     - +0.15
+     - 0 (hold -0.02 in shift and capture)
+     - +0.089 (fast, functional)
+     - 0
+     - 40 (sign-off, pad straps off grid)
+     - 0.730 (58%)
+     - `r13 <r13_release.rst>`_
+   * - r14
+     - a fifth repair round with the fixed repair scripts on r13's routed
+       database (trial), timing and layout groups of sign-off
+     - +0.20 (repair stage's extraction)
+     - 0 (hold -0.02 in shift and capture)
+     - +0.068 (fast, repair stage's extraction)
+     - not rerun
+     - not run
+     - not measured
+     - `r13 <r13_release.rst>`_
