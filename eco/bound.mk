@@ -38,7 +38,7 @@ BOUND_VARIANT = bound
 BOUND_RESULTS = build/flow/results/ihp-sg13g2/woodchuck/$(BOUND_VARIANT)
 BOUND_LOGS    = build/flow/logs/ihp-sg13g2/woodchuck/$(BOUND_VARIANT)
 BOUND_REPORTS = build/flow/reports/ihp-sg13g2/woodchuck/$(BOUND_VARIANT)
-BOUND_CORES  ?= 4
+BOUND_CORES   = 8
 BOUND_STAGE   = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                 DESIGN_CONFIG=$(abspath flow/config.mk) NUM_CORES=$(BOUND_CORES) \
                 FLOW_VARIANT=$(BOUND_VARIANT)
@@ -46,10 +46,12 @@ BOUND_SYNTH   = $(BOUND_RESULTS)/1_2_yosys.v
 FROZEN_SYNTH  = build/flow/results/ihp-sg13g2/woodchuck/base/1_2_yosys.v
 BOUND_SCRIPTS = flow/scripts/bound_cones.tcl flow/scripts/bound_edit.tcl \
                 flow/scripts/bound_extract.tcl flow/scripts/bound_repair.tcl \
+                flow/scripts/bound_fillers.tcl flow/scripts/bound_common.tcl \
+                flow/scripts/incremental_route.tcl \
                 flow/scripts/repair_parasitics.tcl flow/scripts/route.tcl
 BOUND_GDS     = $(BOUND_RESULTS)/6_final_sealed.gds
 
-.PHONY: bound-synth bound-db bound-scan-sim bound-signoff
+.PHONY: bound-synth bound-db bound-image bound-signoff
 
 bound-synth: $(BOUND_SYNTH)
 
@@ -66,10 +68,14 @@ $(FROZEN_SYNTH):
 	  NUM_CORES=$(BOUND_CORES) $(abspath $@)
 
 # The change on the frozen chip's final database
-# Four sessions: the cones are read from the patched netlist, copied into
-# the frozen database and placed, the edited database is extracted, and the
-# new cells are repaired and routed. The flow's finish and GDS stages then
-# run in this variant as they do for the frozen chip.
+# The cones are read from the patched netlist, then copied into the frozen
+# database and placed. Two rounds of repair follow, each on an extraction of
+# its input and each routed: the first repairs on placement estimates of the
+# new nets, the second on their routed wires, which run far longer than
+# their placement estimate through the crowded strip beside the error line.
+# The flow's finish and GDS stages then run in this variant as they do for
+# the frozen chip.
+BOUND_ROUNDS = 1 2
 $(BOUND_RESULTS)/5_route.odb: $(REPAIR_RESULTS)/6_final.odb $(BOUND_SYNTH) $(BOUND_SCRIPTS)
 	rm -f $(BOUND_RESULTS)/5_* $(BOUND_RESULTS)/6_*
 	rm -rf $(BOUND_LOGS)
@@ -82,11 +88,18 @@ $(BOUND_RESULTS)/5_route.odb: $(REPAIR_RESULTS)/6_final.odb $(BOUND_SYNTH) $(BOU
 	$(BOUND_STAGE) run RUN_SCRIPT=$(abspath flow/scripts/bound_edit.tcl) \
 	  RUN_LOG_NAME_STEM=5_2_bound_edit
 	test -s $(BOUND_RESULTS)/5_bound_edit.odb
-	$(BOUND_STAGE) CORNERS="slow typ fast" run RUN_SCRIPT=$(abspath flow/scripts/bound_extract.tcl) \
-	  RUN_LOG_NAME_STEM=5_3_bound_extract
-	test -s $(BOUND_RESULTS)/5_bound_edit_slow.spef
-	$(BOUND_STAGE) CORNERS="slow typ fast" run RUN_SCRIPT=$(abspath flow/scripts/bound_repair.tcl) \
-	  RUN_LOG_NAME_STEM=5_4_bound_repair
+	input=5_bound_edit; \
+	for round in $(BOUND_ROUNDS); do \
+	  if [ $$round -gt 1 ]; then \
+	    input=5_bound_round_$$round; \
+	    mv $(BOUND_RESULTS)/5_route.odb $(BOUND_RESULTS)/$$input.odb; \
+	  fi; \
+	  BOUND_INPUT=$$input $(BOUND_STAGE) CORNERS="slow typ fast" run \
+	    RUN_SCRIPT=$(abspath flow/scripts/bound_extract.tcl) RUN_LOG_NAME_STEM=5_3_bound_extract_$$round || exit 1; \
+	  BOUND_INPUT=$$input BOUND_ROUND=$$round $(BOUND_STAGE) CORNERS="slow typ fast" run \
+	    RUN_SCRIPT=$(abspath flow/scripts/bound_repair.tcl) RUN_LOG_NAME_STEM=5_4_bound_repair_$$round || exit 1; \
+	  test -s $(BOUND_RESULTS)/5_route.odb || exit 1; \
+	done
 	cp $(BOUND_RESULTS)/5_bound_in.sdc $(BOUND_RESULTS)/5_route.sdc
 	test -s $@
 
@@ -107,13 +120,12 @@ $(BOUND_GDS): $(BOUND_RESULTS)/6_final.gds flow/scripts/seal_fill.py
 
 bound-db: $(BOUND_GDS)
 
-bound-signoff: $(BOUND_GDS)
-	$(SIGNOFF) run signoff/woodchuck_eco.toml -j 8 --out build/signoff/woodchuck_eco
+bound-image: $(BOUND_RESULTS)/6_final.odb
+	ROUTE_IMAGE_DB=$(BOUND_RESULTS)/6_final.odb ROUTE_IMAGE_OUT=build/flow/woodchuck_eco_route.png \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init flow/scripts/route_image.tcl
 
-# The scan shift simulation traces the chains from the netlist itself, so the
-# change's netlist is all that it needs.
-bound-scan-sim: $(BOUND_GDS)
-	scripts/scan_shift_sim.sh $(BOUND_RESULTS)/6_final.v
+bound-signoff: $(BOUND_GDS)
+	$(SIGNOFF) run signoff/woodchuck_eco.toml -j 8 --record
 
 # Bench, coverage and mutants of the patched copy, as CI runs them
 bound-mutants: bound-source

@@ -18,7 +18,7 @@ ORFS_STAGE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 REPAIR_STAGE  = $(ORFS_STAGE) FLOW_VARIANT=repair
 REPAIR_SCRIPTS = flow/scripts/repair_extract.tcl flow/scripts/repair_timing.tcl \
               flow/scripts/repair_parasitics.tcl flow/scripts/repair_clock.tcl \
-              flow/scripts/repair_detour.tcl
+              flow/scripts/repair_detour.tcl flow/scripts/incremental_route.tcl
 
 # Core keep-out in die coordinates, for the fill
 CORE_ORIGIN = 362.88
@@ -90,17 +90,20 @@ gds: $(FINAL_GDS)
 route-image: $(REPAIR_RESULTS)/6_final.odb
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init flow/scripts/route_image.tcl
 
-# Sign-off from a clean checkout: the whole flow, the command, then the
-# project's own checks. Every part runs, and the target fails if any failed.
+# Sign-off from a clean checkout: the frozen chip, its sign-off and the
+# project's own checks, then the error-bound change on the frozen chip's
+# database with its own sign-off and checks. Every part runs, and the
+# target fails if any failed.
 signoff:
-	rm -rf build/flow build/signoff
+	rm -rf build/flow build/signoff build/bound build/checks
 	$(MAKE) --no-print-directory gds route-image
 	status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
-	if [ -f scripts/checks.mk ]; then \
-	  $(MAKE) --no-print-directory $(if $(filter %scripts/checks.mk,$(MAKEFILE_LIST)),,-f Makefile -f scripts/checks.mk) \
-	    -k scan-sim four-state current-density pad-current utilization floorplan-final clock-report || status=1; \
-	fi; \
+	$(MAKE) --no-print-directory -k scan-sim four-state current-density pad-current \
+	  utilization floorplan-final clock-report || status=1; \
+	$(MAKE) --no-print-directory bound-db bound-image || status=1; \
+	$(MAKE) --no-print-directory bound-signoff || status=1; \
+	$(MAKE) --no-print-directory bound-checks || status=1; \
 	exit $$status
 
 # The run records its figures in runs/signoff.csv, which is committed with

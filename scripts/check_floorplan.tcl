@@ -2,7 +2,8 @@
 
 # Inputs
 # CHECK_ODB and CHECK_CONFIG replace the placed database and the flow
-# configuration. Any failed item, and any error on the way, ends in a non-zero exit.
+# configuration, and CHECK_FROZEN_ODB adds a comparison with the frozen chip.
+# Any failed item, and any error on the way, ends in a non-zero exit.
 set results build/flow/results/ihp-sg13g2/woodchuck/base
 set odb_file [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$results/3_place.odb"}]
 set start_file "$results/2_floorplan.odb"
@@ -671,6 +672,91 @@ if {[llength $scan_flops] == 0} {
                   [llength $broken] == 0 && $chained == [llength $scan_flops]}] scan_chains \
       "[llength $heads] chains of $lengths flops, [llength $scan_flops] scan flops, [llength $broken] unchained [lrange $broken 0 2]"
   }
+}
+
+# Frozen chip
+# CHECK_FROZEN_ODB names the frozen chip's final database when an ECO's
+# database is checked. The ECO must keep the outline, the pad ring and the
+# macros. Pad ring cells without signal pins (corners, I/O fillers, bond
+# pads) are compared here too.
+if {[info exists ::env(CHECK_FROZEN_ODB)] && $::env(CHECK_FROZEN_ODB) ne ""} {
+  set frozen_file $::env(CHECK_FROZEN_ODB)
+  if {![file exists $frozen_file]} {
+    error "CHECK_FROZEN_ODB: $frozen_file not found"
+  }
+  set frozen_db [odb::dbDatabase_create]
+  odb::read_db $frozen_db $frozen_file
+  set frozen [[$frozen_db getChip] getBlock]
+  if {[$frozen getDbUnitsPerMicron] != $dbu} {
+    error "$frozen_file has [$frozen getDbUnitsPerMicron] database units per um, not $dbu"
+  }
+  puts "Frozen chip: $frozen_file"
+
+  set changed {}
+  foreach {name ours theirs} [list die [$block getDieArea] [$frozen getDieArea] \
+                                   core [$block getCoreArea] [$frozen getCoreArea]] {
+    set corners [lmap rect [list $ours $theirs] {list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]}]
+    if {[lindex $corners 0] != [lindex $corners 1]} {
+      lassign [lmap corner $corners {format "(%.3f, %.3f) to (%.3f, %.3f) um" {*}[lmap value $corner {um $value}]}] now before
+      lappend changed "$name $now, frozen $before"
+    }
+  }
+  report [expr {[llength $changed] == 0}] frozen_outline \
+    [expr {[llength $changed] ? [join $changed ", "] : "die and core as in the frozen chip"}]
+
+  proc floorplan_kind {inst} {
+    set master [$inst getMaster]
+    if {[string match PAD* [$master getType]] || [$master getName] eq "bondpad_70x70"} {
+      return pads
+    }
+    if {[string match RM_IHPSG13* [$master getName]]} {
+      return macros
+    }
+    return ""
+  }
+
+  proc place_of {inst} {
+    lassign [$inst getLocation] x y
+    return [format "(%.3f, %.3f) um %s" [um $x] [um $y] [$inst getOrient]]
+  }
+
+  set differences [dict create pads {} macros {}]
+  set totals [dict create pads 0 macros 0]
+  foreach inst [$frozen getInsts] {
+    set name [$inst getName]
+    set kind [floorplan_kind $inst]
+    if {$kind eq ""} {
+      continue
+    }
+    dict incr totals $kind
+    set twin [$block findInst $name]
+    if {$twin eq "NULL"} {
+      dict lappend differences $kind "$name missing"
+    } else {
+      set master [[$twin getMaster] getName]
+      if {$master ne [[$inst getMaster] getName]} {
+        dict lappend differences $kind "$name is $master, frozen [[$inst getMaster] getName]"
+      } elseif {[place_of $twin] ne [place_of $inst]} {
+        dict lappend differences $kind "$name at [place_of $twin], frozen at [place_of $inst]"
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    set kind [floorplan_kind $inst]
+    if {$kind ne "" && [$frozen findInst [$inst getName]] eq "NULL"} {
+      dict lappend differences $kind "[$inst getName] added"
+    }
+  }
+
+  set pad_differences [dict get $differences pads]
+  report [expr {[llength $pad_differences] == 0}] frozen_pads [expr {[llength $pad_differences] ?
+    "[llength $pad_differences] of [dict get $totals pads] pad ring cells differ: [join [lrange $pad_differences 0 4] {, }]" :
+    "[dict get $totals pads] pads, corners, I/O fillers and bond pads in place"}]
+  set macro_differences [dict get $differences macros]
+  report [expr {[llength $macro_differences] == 0}] frozen_macros [expr {[llength $macro_differences] ?
+    "[llength $macro_differences] of [dict get $totals macros] SRAM macros differ: [join [lrange $macro_differences 0 4] {, }]" :
+    "[dict get $totals macros] SRAM macros in place"}]
+  odb::dbDatabase_destroy $frozen_db
 }
 
 puts "check_floorplan: $failures failed"

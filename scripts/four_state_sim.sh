@@ -1,13 +1,14 @@
 #!/usr/bin/env bash
 # Four-state reset and traffic simulation of Woodchuck in Icarus
 #
-#   scripts/four_state_sim.sh [--rtl-only] [--self-test] [NETLIST.v]
+#   scripts/four_state_sim.sh [--rtl-only] [--self-test] [--design=design.json] [--work=DIR] [NETLIST.v]
 
 set -euo pipefail
 
 cd "$(dirname "$0")/.."
 work=build/checks/four_state
 netlist=build/flow/results/ihp-sg13g2/woodchuck/base/1_2_yosys.v
+design=design.json
 case_name=short
 
 fail() {
@@ -21,6 +22,8 @@ for argument in "$@"; do
   case $argument in
     --rtl-only) rtl_only=1 ;;
     --self-test) self_test=1 rtl_only=1 ;;
+    --design=*) design=${argument#--design=} ;;
+    --work=*) work=${argument#--work=} ;;
     -*) fail "unknown option $argument" ;;
     *) netlist=$argument ;;
   esac
@@ -41,7 +44,7 @@ models=(
   $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v
   $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v
 )
-for file in "${models[@]}" scripts/gate_sim_cells.v scripts/four_state_tb.sv design.json \
+for file in "${models[@]}" scripts/gate_sim_cells.v scripts/four_state_tb.sv $design \
   tests/cases/$case_name.in.hex tests/cases/$case_name.out.hex; do
   [ -f "$file" ] || fail "missing $file"
 done
@@ -50,9 +53,9 @@ if [ $rtl_only -eq 0 ]; then
 fi
 
 mkdir -p $work
-rtl=($(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')) \
-  || fail "design.json has no file list"
-[ ${#rtl[@]} -gt 0 ] || fail "design.json lists no RTL"
+rtl=($(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $design)) \
+  || fail "$design has no file list"
+[ ${#rtl[@]} -gt 0 ] || fail "$design lists no RTL"
 
 # Self-test
 # The overflow register of the pixel port loses its reset, so host_pause
@@ -63,7 +66,7 @@ if [ $self_test -eq 1 ]; then
   grep -q "^      overflow <= 1'b0;" rtl/wc_pix_port.sv || fail "self-test: no overflow reset in rtl/wc_pix_port.sv"
   grep -v "^      overflow <= 1'b0;" rtl/wc_pix_port.sv > $work/wc_pix_port.sv
   rtl=("${rtl[@]/rtl\/wc_pix_port.sv/$work/wc_pix_port.sv}")
-  [[ " ${rtl[*]} " == *" $work/wc_pix_port.sv "* ]] || fail "self-test: design.json does not list rtl/wc_pix_port.sv"
+  [[ " ${rtl[*]} " == *" $work/wc_pix_port.sv "* ]] || fail "self-test: $design does not list rtl/wc_pix_port.sv"
   echo "four_state_sim: self-test: reset of the overflow register removed in $work/wc_pix_port.sv"
 fi
 

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Scan shift simulation through every chain of a Woodchuck netlist
 #
-#   scripts/scan_shift_sim.sh [--self-test=cut|swap] [NETLIST.v | DESIGN.odb]
+#   scripts/scan_shift_sim.sh [--self-test=cut|swap] [--work=DIR] [NETLIST.v | DESIGN.odb]
 
 set -euo pipefail
 
@@ -21,6 +21,7 @@ for argument in "$@"; do
   case $argument in
     --self-test=cut | --self-test=swap) fault=${argument#--self-test=} ;;
     --self-test) fault=cut ;;
+    --work=*) work=${argument#--work=} ;;
     -*) fail "unknown option $argument" ;;
     *) design=$argument ;;
   esac

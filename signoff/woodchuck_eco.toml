@@ -3,11 +3,39 @@ include = "signoff/woodchuck_eco.limits.toml"
 design = "build/bound/src/design.json"
 patience = 4
 
-# The patched RTL's synthesis, and the change's own database and GDS
+# The patched RTL's synthesis, and the change's own database and GDS, all in
+# the flow variant bound (make bound-db)
 [files]
-synth = "build/bound/synth/1_2_yosys.v"
-odb = "build/bound/results/6_final.odb"
-gds = "build/bound/results/6_final_sealed.gds"
+synth = "build/flow/results/ihp-sg13g2/woodchuck/bound/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/woodchuck/bound/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/woodchuck/bound/6_final_sealed.gds"
+
+# The change starts from the frozen chip's final database. Its cells are
+# only inserted: no frozen logic cell is removed or moved, so nothing is
+# listed under except. The fillers that the new cells displace are not
+# listed, because the placement comparison passes over cells without signal
+# pins. The clock tree is not kept, because the 45 new flops hang on new
+# leaf buffers.
+[frozen]
+start = "build/flow/results/ihp-sg13g2/woodchuck/repair/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+except = []
+reason = "the error-bound change inserts its cells beside the frozen ones and removes or moves none"
+
+# The patched synthesis has 1,870 cells more than the frozen one, 45 of them
+# flops (make bound-synth, bound_cells.txt), and the change may add twice
+# that.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 3740
 
 # pad views per corner
 [[corner]]
@@ -105,9 +133,10 @@ name = ["g_drop_d*.u_pad/u_pad/pad", "u_pad_drop_valid/u_pad/pad", "u_pad_drop_c
 reason = "sg13g2_IOPadOut16mA drives the specification's 10 pF board load, beyond its Liberty max_capacitance but inside its delay tables"
 
 # Supply
-# The core grid is fed from the core supply pads. The ring reaches the pad
-# ring's rails only through the TopMetal2 straps on the west and east sides,
-# so each pad's feed point is the strap end nearest to it.
+# Every core supply pad has a strap of its own to its ring (flow/scripts/
+# pad_straps.tcl), and the grid is fed at those straps, 3 um inside the pad
+# end, one point per pad (build/flow/results/.../base/2_pad_feeds.txt). The
+# I/O cells' rails between the pads are not modelled.
 [power]
-sources.VDD = [["TopMetal2", 283.0, 1296.99], ["TopMetal2", 283.0, 442.0], ["TopMetal2", 2257.0, 442.0], ["TopMetal2", 2257.0, 2150.99]]
-sources.VSS = [["TopMetal2", 303.0, 1323.65], ["TopMetal2", 303.0, 373.65], ["TopMetal2", 2237.0, 373.65], ["TopMetal2", 2237.0, 2088.65]]
+sources.VDD = [["TopMetal2", 1294.33, 2255.5], ["TopMetal2", 724.33, 284.5], ["TopMetal2", 1104.33, 284.5], ["TopMetal2", 2054.33, 284.5], ["TopMetal2", 284.5, 1230.88]]
+sources.VSS = [["TopMetal1", 1433.31, 2237], ["TopMetal1", 864.81, 303], ["TopMetal1", 1290.47, 303], ["TopMetal1", 2186.38, 303], ["TopMetal2", 303, 1319.52]]

@@ -19,11 +19,12 @@ proc repair_clock_plan {path corner} {
   set block [ord::get_db_block]
   set plan [open $path w]
 
-  # Worst register clock pin of each net over the target
+  # Worst clock pin of each net over the target
   set worst [dict create]
-  foreach clock_pin [get_pins -hierarchical */CLK] {
-    # Register clock pins only, which the limit names; a clock gate's input
-    # is left to the tree.
+  # Register and lockup latch clock pins, which the limit names; a clock
+  # gate's input is left to the tree. Run r15 left one lockup latch's
+  # GATE_N at 152 ps, since only CLK pins were read.
+  foreach clock_pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */GATE_N]] {
     set master [[sta::sta_to_db_inst [get_cells -of_objects $clock_pin]] getMaster]
     if {[string match sg13g2_*lgcp* [$master getName]]} {
       continue

@@ -219,30 +219,9 @@ repair_log "$changed_cells cells new, moved or resized; wires removed from $rewi
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $reports/repair_congestion_$round.rpt
 
-# Detailed routing of the changed nets, with the flow's own arguments
-set additional_args ""
-append_env_var additional_args dbProcessNode -db_process_node 1
-append_env_var additional_args OR_SEED -or_seed 1
-append_env_var additional_args OR_K -or_k 1
-append_env_var additional_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var additional_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var additional_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var additional_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var additional_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-set route_args [concat [list -output_drc $reports/repair_route_drc_$round.rpt \
-  -output_maze $::env(RESULTS_DIR)/repair_maze_$round.log -verbose 1] $additional_args]
-detailed_route {*}$route_args
-
-set antenna_rounds 0
-while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-  repair_antennas
-  detailed_route {*}$route_args
-  incr antenna_rounds
-}
-check_antennas -report_file $reports/repair_antennas_$round.log
-if {![design_is_routed]} {
-  utl::error FLW 971 "The repair left unrouted nets."
-}
+# Detailed routing of the changed nets
+source $::env(FLOW_SCRIPTS)/incremental_route.tcl
+incremental_route repair_$round
 
 # Fill and supply connections of the new cells
 filler_placement $::env(FILL_CELLS)
