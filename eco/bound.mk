@@ -69,13 +69,15 @@ $(FROZEN_SYNTH):
 
 # The change on the frozen chip's final database
 # The cones are read from the patched netlist, then copied into the frozen
-# database and placed. Two rounds of repair follow, each on an extraction of
-# its input and each routed: the first repairs on placement estimates of the
-# new nets, the second on their routed wires, which run far longer than
-# their placement estimate through the crowded strip beside the error line.
-# The flow's finish and GDS stages then run in this variant as they do for
-# the frozen chip.
-BOUND_ROUNDS = 1 2
+# database and placed. Three rounds of repair follow, each on an extraction
+# of its input and each routed. The first repairs on placement estimates of
+# the new nets, the later ones on their routed wires. On r15's database the
+# first round's routed clamps were at -1.227 ns setup at slow (the SRAM data
+# pins of lane 0), which the second round's repair on the extracted wires
+# took to +0.190 ns before routing; the third round is for what that routing
+# moves. The flow's finish and GDS stages then run in this variant as they do
+# for the frozen chip.
+BOUND_ROUNDS = 1 2 3
 $(BOUND_RESULTS)/5_route.odb: $(REPAIR_RESULTS)/6_final.odb $(BOUND_SYNTH) $(BOUND_SCRIPTS)
 	rm -f $(BOUND_RESULTS)/5_* $(BOUND_RESULTS)/6_*
 	rm -rf $(BOUND_LOGS)

@@ -188,9 +188,13 @@ foreach inst [$block getInsts] {
 }
 
 # repair_design skips nets under case analysis, so the new scan enable
-# buffers' fanout is repaired with it lifted, as the frozen flow does.
+# buffers' fanout is repaired with it lifted, as the frozen flow does. The
+# margins are those of the frozen chip's repair stage: a trial's first round
+# left the parser's nine bound nets, about 1,500 um to the four lanes, at
+# 3.4 ns of slew against 2.51 once routed, where the estimate had them under
+# the limit.
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -verbose
+repair_design -slew_margin 30 -cap_margin 30 -verbose
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 change_slacks "after repair_design"
 # Setup repair keeps the buffers, gates and pin order that routed wires
