@@ -113,10 +113,85 @@ That item stays open as a fault of the command. The project's floorplan
 check stands in: no signal wire above Metal5, and no port pin above Metal5
 off its own bond pad.
 
+Rebuilding the databases
+------------------------
+
+The chip has two final databases, the frozen chip and the error-bound ECO on
+it. Both are rebuilt by make from a checkout, and nothing that make builds is
+committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - target
+     - builds
+   * - ``make signoff``
+     - both databases from a clean build folder, each with its sign-off and
+       the project's own checks
+   * - ``make bound-db``
+     - the ECO alone (flow variant ``bound``), on the frozen chip's
+       ``6_final.odb``
+   * - ``make bound-signoff``
+     - the ECO's sign-off, in ``build/signoff/woodchuck_eco``
+   * - ``make views``
+     - the views of both databases (``make views-chip`` and ``make views-eco``
+       for one of them)
+   * - ``make pads-check``
+     - the pad list and bond diagram of each final database, compared with
+       the committed ones
+   * - ``make reports``
+     - the timing and IR excerpts of each sign-off run
+
+The frozen chip is the flow variant ``repair``, and its sign-off output is in
+``build/signoff/woodchuck``. Each database has its own folder in
+``build/views``, ``build/pads`` and ``build/reports``: ``woodchuck`` for the
+frozen chip and ``woodchuck_eco`` for the ECO. A target stops on a missing
+input and names the make target that builds it, so the views of the ECO wait
+for ``make bound-db`` and ``make bound-signoff``.
+
 Hand-off views
 --------------
 
-``make views`` writes the views of the signed database into ``build/views``:
-the GDS with seal ring and fill, the abstract LEF, the gate-level netlist, the
-SPEF of each corner, a Liberty timing model of each corner written in a
-session of its own, and the SDC of each mode.
+Each views folder holds the views of its database:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - file
+     - view
+   * - ``woodchuck.gds``
+     - GDS with seal ring and fill
+   * - ``woodchuck.lef``
+     - abstract
+   * - ``woodchuck.v``
+     - gate-level netlist, with the antenna diodes and bond pads that the
+       SPEF connects, and without fill and decap cells
+   * - ``woodchuck_slow.lib``, ``_typ``, ``_fast``
+     - Liberty timing model of each corner, in the functional mode
+   * - ``woodchuck_slow.spef``, ``_typ``, ``_fast``
+     - parasitics of each corner
+   * - ``woodchuck_func.sdc``, ``_shift``, ``_capture``
+     - constraints of each mode
+
+The SPEF files are the ones that sign-off extracted and timed, and the
+netlist and timing models are written from the same copy of the database.
+Their divider is ``|``, because the flat instance names contain ``/``. The
+slow and fast files scale the nominal capacitance by 1.12 and 0.88 in their
+``*C_UNIT`` line, which a reader must honour. Each Liberty model is written
+in an OpenROAD session that loads only its own corner, because with several
+corners loaded the fast model takes the slow clock-to-output delays.
+
+``make pads-check`` writes the pad list and bond diagram of each final
+database into ``build/pads`` and stops with a diff if either differs by a
+byte from ``doc/pad_list.rst`` or ``doc/bond_diagram.svg``. The ECO must not
+move a pad, so both databases must give the committed files.
+
+``make reports`` writes ``build/reports/woodchuck_timing.txt`` and
+``woodchuck_ir.txt`` (and the same for ``woodchuck_eco``). The timing file
+gives the worst setup and hold path of each mode and corner with its slack,
+startpoint and endpoint, read from sign-off's path reports and checked against
+its figures. The IR file gives each rail's worst drop and the instance where
+it occurs, as sign-off reports it. A missing report, mode, corner or rail, or
+a line that cannot be read, stops the target and writes no excerpt.

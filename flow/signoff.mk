@@ -92,10 +92,11 @@ route-image: $(REPAIR_RESULTS)/6_final.odb
 
 # Sign-off from a clean checkout: the frozen chip, its sign-off and the
 # project's own checks, then the error-bound change on the frozen chip's
-# database with its own sign-off and checks. Every part runs, and the
-# target fails if any failed.
+# database with its own sign-off and checks, and the hand-off views, pad
+# check and report excerpts of both. Every part runs, and the target fails
+# if any failed.
 signoff:
-	rm -rf build/flow build/signoff build/bound build/checks
+	rm -rf build/flow build/signoff build/bound build/checks build/views build/pads build/reports
 	$(MAKE) --no-print-directory gds route-image
 	status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
@@ -104,6 +105,7 @@ signoff:
 	$(MAKE) --no-print-directory bound-db bound-image || status=1; \
 	$(MAKE) --no-print-directory bound-signoff || status=1; \
 	$(MAKE) --no-print-directory bound-checks || status=1; \
+	$(MAKE) --no-print-directory -k views pads-check reports || status=1; \
 	exit $$status
 
 # The run records its figures in runs/signoff.csv, which is committed with

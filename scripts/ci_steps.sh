@@ -35,6 +35,7 @@ step four-state make four-state
 
 # Own checks on their bad inputs
 step self-test make checks-self-test
+step handoff-self-test make pads-check-bad-case reports-bad-case
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -1,5 +1,4 @@
-# Hand-off views of the final database, one timing corner a session
-# VIEW_CORNER is slow, typ or fast; VIEW_DB, VIEW_SPEF and VIEW_OUT name the files.
+# Hand-off views of a database, one timing corner a session
 
 set corner $::env(VIEW_CORNER)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -24,7 +23,14 @@ foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist R
 read_db $::env(VIEW_DB)
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
+
+# Sign-off writes its SPEF with the divider | when flat instance names hold a
+# slash, and the reader must be told so or it looks for a module there.
+set divider [lindex [exec grep -m1 {^\*DIVIDER} $::env(VIEW_SPEF)] 1]
+sta::set_path_divider $divider
 read_spef $::env(VIEW_SPEF)
+sta::set_path_divider /
+report_parasitic_annotation
 
 # Timing model
 # write_timing_model counts source latency into the arcs, so it is removed.
@@ -32,8 +38,24 @@ set_clock_latency -source 0 [all_clocks]
 file mkdir $::env(VIEW_OUT)
 write_timing_model $::env(VIEW_OUT)/woodchuck_$corner.lib
 
-# Corner-free views, written once
+# Abstract and netlist, written once
+# Antenna diodes and bond pads stay in the netlist, because the SPEF connects
+# their pins. Cells without a signal pin (fill, decap) are left out.
 if {$corner eq "typ"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_OUT)/woodchuck.lef
-  write_verilog $::env(VIEW_OUT)/woodchuck.v
+  set bare {}
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      set signals 0
+      foreach pin [$master getMTerms] {
+        if {[$pin getSigType] ni {POWER GROUND}} {
+          incr signals
+        }
+      }
+      if {$signals == 0} {
+        lappend bare [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $bare $::env(VIEW_OUT)/woodchuck.v
 }

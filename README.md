@@ -98,7 +98,10 @@ the flow's finish stage, the GDS with seal ring and fill, then `signoff run
 signoff/woodchuck.toml --record` and the project's own checks (scan shift
 simulation, four-state simulation, supply current density, pad strap
 current, utilization, the floorplan and scan check on the final database,
-and the clock tree report). `make views` writes the hand-off views. The chip
+and the clock tree report). `make views` writes the hand-off views of the
+frozen chip and of the ECO, `make pads-check` holds the pad list and bond
+diagram to each final database, and `make reports` writes excerpts of their
+timing and IR reports (integration notes, "Rebuilding the databases"). The chip
 is one flat level, so there is no hierarchy to time across: the sign-off
 timing is the flat timing.
 
