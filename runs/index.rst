@@ -150,3 +150,13 @@ over the core.
      - not run
      - not measured
      - `r13 <r13_release.rst>`_
+   * - r15
+     - GDS from a clean checkout with the repair-stage and pad-strap fixes,
+       whole sign-off
+     - +0.17
+     - 0 (clock slew 152 ps on one lockup latch)
+     - +0.072 (fast, shift)
+     - 0
+     - 0
+     - 0.731 (58%)
+     - `r15 <r15_release.rst>`_
