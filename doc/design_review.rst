@@ -201,9 +201,11 @@ been run.
        at ``A_DIN`` by about 0.35 ns at slow.
      - medium
      - The lane copies have no reset: they load every cycle and take 511
-       within one clock edge while ``rst_n`` is low. New flops are tied to
-       ungated ``core_clk`` leaves of the lane logic, never the SRAM branch,
-       and ``scan_en`` reaches them through a new buffer per lane.
+       within one clock edge while ``rst_n`` is low. New flops hang on new
+       leaf buffers (two per unit, at most eight flops each) that join the
+       parent nets of ungated ``core_clk`` register leaves, never the SRAM
+       branch, because every existing leaf is full at the fanout limit of
+       8. ``scan_en`` reaches them through a new buffer per unit.
      - bench ``bound_reset`` for the reset-free copies; the clock and
        ``scan_en`` taps not yet run
    * - E6
@@ -219,9 +221,9 @@ been run.
      - The plan's estimate of about 1,500 cells is low, so a goal of twice
        the estimate would rest on the wrong figure.
      - low
-     - The estimate is the synthesis of the patched RTL: 1,912 cells more
-       than the frozen synthesis, 45 of them flops. The added-cells goal is
-       twice that.
+     - The estimate is the synthesis of the patched RTL: 1,870 cells more
+       than the frozen synthesis, 45 of them flops (``make bound-synth``).
+       The added-cells goal is twice that, 3,740.
      - synthesis of the patched RTL
    * - E8
      - The plan does not say what a page abort does to the bound, so a

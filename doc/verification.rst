@@ -126,6 +126,23 @@ Each is seen to fail on a bad input in ``make checks-self-test`` or
   pad's feed point in sign-off's IR run, against the DC limit of the strap
   that holds the point (its width times the layer's DCCURRENTDENSITY); bad
   input: 250 mA through a 10 um TopMetal2 strap.
+* ``scripts/report_excerpts.py`` (``make reports``): the worst setup and hold
+  path of each mode and corner and the IR drop of each rail, read from a
+  sign-off output and checked against its figures; bad input: an output
+  without the capture mode (``make reports-bad-case``).
+* ``make pads-check``: the pad list and bond diagram written again from each
+  final database and compared byte for byte with ``doc/``; bad input: two
+  drop pads exchanged (``make pads-check-bad-case``).
+
+The error-bound change's database gets the same checks (``make
+bound-checks``): the scan shift through the chains of its netlist, the
+four-state run of its netlist with the patched RTL copy, current density and
+pad straps from its sign-off, its utilization against the frozen chip's
+final figure, and the floorplan check. There the floorplan check also holds
+the die and core, every pad ring cell (pads, corners, I/O fillers and bond
+pads, which sign-off's frozen placement comparison passes over, as they have
+no signal pins) and every SRAM macro to the frozen chip's final database;
+bad input: lane 0's D macro moved 10 um (``make self-test-frozen-macro``).
 
 ``scripts/clock_tree_report.tcl`` (``make clock-report``) is a report, not a
 check: at each corner, in a session of its own, it gives every clock's

@@ -174,6 +174,52 @@ foreach endpoint $cone_endpoints {
 }
 bound_log "[llength $cone_endpoints] error line data pins behind the clamp, $moved_loads other loads moved to the hold registers."
 
+# Frozen nets over the fanout limit
+# A frozen net that the cones load beyond the limit of 8 gets one new buffer
+# that takes over the new loads, because repair may not touch the frozen net
+# itself (a trial left 24 of E's hold register outputs at a fanout of 26).
+set split_buffers {}
+set new_net_names [dict create]
+dict for {reference net} $new_nets {
+  dict set new_net_names [$net getName] 1
+}
+set frozen_inputs [dict create]
+foreach inst $new_logic {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm isInputSignal] && ![dict exists $new_net_names [$net getName]]} {
+      dict lappend frozen_inputs [$net getName] $iterm
+    }
+  }
+}
+dict for {name iterms} $frozen_inputs {
+  set net [$block findNet $name]
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match sg13g2_antenna* [master_of [$iterm getInst]]]} {
+      incr loads
+    }
+  }
+  if {$loads <= 8} {
+    continue
+  }
+  set driver [driver_of $net]
+  set unit [expr {$driver eq "NULL" ? "" : [unit_of [[$driver getInst] getName]]}]
+  set split_name [expr {$unit eq "shared" || $unit eq "" ? "" : "$unit/"}]bound_split_[llength $split_buffers]
+  set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] $split_name]
+  set split_net [odb::dbNet_create $block ${split_name}_net]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $split_net
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $split_net
+  }
+  dict set changed_nets $name $net
+  lappend split_buffers $buffer
+  lappend new_logic $buffer
+}
+bound_log "[llength $split_buffers] frozen nets over the fanout limit split by a new buffer."
+
 # Placement of the cones
 # Each new cell goes to the mean of the nets it is on, a net's place being
 # the mean of its frozen driver (or, without one, its frozen loads) and its
