@@ -145,7 +145,7 @@ chip's database) was read in the same way, against the requirements and the
 plan alone, before its RTL was written. Rows E1 and E2 came from the first
 reading of the plan, E3 to E8 from a second one. "Not yet run" marks a
 check that exists only as part of the change's own sign-off, which has not
-been run.
+yet passed on a database of the change (record r17 has its two trials).
 
 .. list-table::
    :header-rows: 1
@@ -194,6 +194,7 @@ been run.
        nine new register outputs, new nets that repair may buffer, run to
        the lane copies beside E.
      - not yet run: slew, capacitance and slack of the ``word_data`` nets
+       (trial A of record r17: none among the electrical failures)
        in the change's sign-off
    * - E5
      - The 45 new flops load frozen clock, reset and ``scan_en`` nets. A

@@ -72,6 +72,18 @@ at 1, counted from its first rising ``pix_clk`` edge with the flag high. The
 head driver samples ``drop_d`` and ``drop_valid`` on the rising edge of
 ``drop_clk`` and needs 3.5 ns of setup and 1.0 ns of hold there.
 
+Error-bound revision
+--------------------
+
+The error-bound revision is the same die, pads, supplies, keep-out, clocks
+and port budgets, with one more register: ERROR_BOUND at 0x10 (interface,
+register table). Its reset value of 511 leaves the stored errors unbounded,
+so a host that never writes it gets exactly the codes of the first revision.
+A write waits for empty lanes like every register write and may come inside
+or between pages. The four scan chains keep their ports and grow by the 45
+new flops (9 in the parser and 9 in each lane), so a test program must take
+its chain lengths from the revision's netlist.
+
 Test
 ----
 

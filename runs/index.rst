@@ -160,3 +160,22 @@ over the core.
      - 0
      - 0.731 (58%)
      - `r15 <r15_release.rst>`_
+   * - r16
+     - GDS from a clean checkout with the lockup latch clock fix, whole
+       sign-off of the frozen chip
+     - +0.17
+     - 0
+     - +0.071 (fast, shift)
+     - 0
+     - 0
+     - 0.731 (58%)
+     - `r16 <r16_release.rst>`_
+   * - r17
+     - error-bound ECO flow, trials on r15's base route and final database
+     - +0.17 (trial A, sign-off)
+     - 0 (trial A)
+     - -0.204 (trial A, the base route's hold misses)
+     - trial B: round 2 congested, stopped
+     - 0 (trial A)
+     - not measured
+     - `r17 <r17_eco_trials.rst>`_

@@ -7,56 +7,51 @@ pixel at 115 MHz, and the codes leave on a 16-bit port to the printhead
 driver. Each lane sits against its three SRAMs (error line, decision line and
 overlap table). The chip is one flat level with an 80-pad ring.
 
-![routed chip](runs/r13_route.png)
+![routed chip](runs/r16_route.png)
 
 ## Status
 
-The chip is routed, repaired on its routed parasitics by a scripted repair
-stage, and streamed to GDS with seal ring and fill. It is not signed off.
-Run r13 (`make signoff` in a clean checkout of commit 4ea784a) ended
-SIGNOFF FAIL on four items, each of one net, one input or one new shape:
-lane 1's T read enable over its slew limit at slow (0.677 ns against
-0.595 ns), one clock pin over the clock slew limit at typical (316 ps
-against 150 ps), the pixel inputs' hold in the shift and capture modes
-(-0.021 ns at fast, 3 endpoints), and 40 DRC markers where the new pad
-straps ended off the kit's 5 nm grid. Their causes are fixed in the flow
-(commits 63229d6 and the pad-strap grid fix): a fifth repair round with the
-fixed scripts on r13's database passed sign-off's electrical and clock
-groups (trial r14), the pixel-input fix was judged at the clock tree stage
-alone, and the grid fix by the kit's DRC tables on the floorplan's pad
-bands. No clean-checkout run of
-the fixed flow exists yet; it is the next step, and its final database is
-meant to become the frozen chip's signed-off database. The routing check
-counts the ports on the bond pads, a `tool:` row, the one row of
-`signoff/pending`; r13's four items are in its record (runs/r13_release.rst)
-and are left off the pending list, since the fixed flow is expected to
-clear them. The RTL is frozen at commit
-e2f5f93 (see below). The figures name the run or check that made them.
-
-Run r11 (`make signoff` of commit 34e4f93, before the base-flow changes) gave
-SIGNOFF OPEN on the `tool:` row alone; it is the baseline. The base flow now
-reaches the repair stage at +0.209 ns setup with 19 slew or capacitance pins
-over, against -1.415 ns and 120 in r11 (records r12 and r13).
+The frozen chip is signed off at the specification's targets, with one
+item open as a fault of the command. Run r16 (`make signoff` in a clean
+checkout of commit 9fa28e7) gave `SIGNOFF OPEN woodchuck: 27 passed; open:
+routing`, where the one open item is the routing `top_layer` `tool:` row
+(the check counts the 60 ports on the kit's TopMetal2 bond pads), and the
+project's own checks passed. Its final database
+(`build/flow/results/ihp-sg13g2/woodchuck/repair/6_final.odb` of that run,
+rebuilt exactly by `make signoff` at the pinned 8 threads) is the frozen
+chip's signed-off database, the start of the error-bound change. The RTL is
+frozen at commit e2f5f93 (see below). The figures name the run or check
+that made them; runs/r16_reports.txt holds the worst path of each mode and
+corner and the IR drop of each rail.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock at slow, with 5% OCV | 115 MHz (8.695 ns) | setup WNS +0.150 ns | sign-off of run r13 |
-| hold, every mode and corner | met | functional +0.089 ns (fast); shift and capture -0.021 ns at `pix_d[13]` (open, fixed in the flow) | sign-off of run r13 |
-| pixel input window, drop output budget | 1.0 to 4.0 ns in, 3.5 / 1.0 ns out | met; drop outputs +0.29 ns setup, +2.86 ns hold | sign-off of run r13 |
-| clock slew at the registers | 150 ps at typical | 316 ps at one pin (open, fixed in the flow; trial r14 passes) | sign-off of run r13 |
-| slew and capacitance limits | met | 1 slew pin over at slow (open, fixed in the flow; trial r14 passes); capacitance met | sign-off of run r13 |
+| core clock at slow, with 5% OCV | 115 MHz (8.695 ns) | setup WNS +0.168 ns | sign-off of run r16 |
+| hold, every mode and corner | met | +0.071 ns (fast, shift and capture), +0.091 ns (fast, functional) | sign-off of run r16 |
+| pixel input window, drop output budget | 1.0 to 4.0 ns in, 3.5 / 1.0 ns out | met | sign-off of run r16 |
+| clock slew at the registers | 150 ps at typical | 127.5 ps | sign-off of run r16 |
+| slew, capacitance and fanout limits | met | met | sign-off of run r16 |
 | pixel input rate of the workload | at least 99 Mpixel/s | 99.9 Mpixel/s | bench run `test=workload` |
-| starting utilization | 53% | 53.0% (57.8% routed) | utilization check and sign-off of run r13 |
-| cells | about 30,000 planned, 60,000 ceiling | 27,140 logic cells at synthesis, 37,860 placed | sign-off of run r13 |
-| static IR drop per rail | 3% | 0.25% VDD, 0.22% VSS, fed at every core supply pad | sign-off of run r13 |
-| supply current density | DCCURRENTDENSITY of the technology LEF | worst 0.242 of the limit (Metal1); pad straps at most 0.112 of their limit | `scripts/current_density.py`, `scripts/pad_current.py`, run r13 |
-| power at the typical corner | | 94.0 mW | sign-off of run r13 |
-| routing | Metal1 to Metal5, no violation | 0 router violations, no signal wire above Metal5; 60 ports on the bond pads counted on TopMetal2 (`tool:` row) | sign-off and floorplan check of run r13 |
+| starting utilization | 53% | 53.0% (57.8% routed) | utilization check and sign-off of run r16 |
+| cells | about 30,000 planned, 60,000 ceiling | 27,140 logic cells at synthesis, 37,901 placed | sign-off of run r16 |
+| static IR drop per rail | 3% | 0.257% VDD, 0.218% VSS, fed at every core supply pad | sign-off of run r16 |
+| supply current density | DCCURRENTDENSITY of the technology LEF | worst 0.241 of the limit (TopVia2); pad straps at most 0.112 of their limit | `scripts/current_density.py`, `scripts/pad_current.py`, run r16 |
+| power at the typical corner | | 94.0 mW | sign-off of run r16 |
+| routing | Metal1 to Metal5, no violation | 0 router violations, no signal wire above Metal5; 60 ports on the bond pads counted on TopMetal2 (`tool:` row) | sign-off and floorplan check of run r16 |
 | keep-out 250 x 250 um south-east | no cells, no Metal1 to Metal4, no fill | met | floorplan check, fill script |
-| DRC, LVS | clean | LVS clean; DRC 40 markers, TopMetal2 off the 5 nm grid on the new pad straps (open, fixed in the flow) | sign-off of run r13 |
+| DRC, LVS | clean | clean (SRAMs and pads black boxes to the deck) | sign-off of run r16 |
 
 The core is 1,814.40 um square at (362.88, 362.88) um and the die 2,540 um
 square (6,451,600 um2, the outline goal), as in every run since r06.
+
+### Causes of the routed-database repairs, fixed in the base flow
+
+| item | outcome | run |
+|---|---|---|
+| base route far from closure | routed database before the repair stage at +0.171 ns setup at slow with 19 slew or capacitance pins over (targets -0.3 ns and 20), against -1.415 ns and 120 in the baseline r11: estimates on this chip's fitted wire parasitics, the scan enable and test mode trees repaired at global route, the drop outputs out of the tree and global-route repairs; the repair stage changed 399 cells, most of them hold buffers for its own margin | r12 trials, r15, r16 |
+| supply feed | a strap from every core supply pad to its ring, the IR analysis fed there: 0.25% VDD and 0.22% VSS, pad straps at most 0.111 of their DC limit (west VDD pad, 24.5 mA) | r13, r15 |
+| clock trees | `make clock-report` at every corner: `core_clk` skew 1.40 ns over all sinks at slow, 0.68 to 1.17 ns within a lane, SRAM clocks 0.26 to 0.63 ns ahead of their lanes' latest registers at fast; a trial delaying the free tree saved no hold buffer, so the tree is left as built | r13, r15 |
+| names | the frozen chip's repair stage is `repair` (variant, scripts, target), the error-bound change is `bound` with `signoff/woodchuck_eco.toml` | r13 on |
 
 ## Error-bound change
 
@@ -66,7 +61,19 @@ the interface and the specification. Its RTL, model, testbench and cases
 are patches in `eco/` that `make bound-source` applies to a copy in
 `build/bound/src`; `git diff e2f5f93 -- rtl/` stays empty. The copy's bench
 (12 runs), coverage and mutants pass in CI under `signoff/woodchuck_eco.toml`.
-The ECO on the database, its layout and its sign-off are not done yet.
+
+The ECO on the database is written (`make bound-db`, part of `make
+signoff`): the patched synthesis adds 1,870 cells, 45 of them flops, and its
+cones are copied into the frozen chip's final database beside the four E
+macros, repaired alone with every frozen cell locked and untouchable, and
+routed incrementally. It is not signed off. Trial A of record r17, on r15's
+base route as a stand-in start, reached a sealed GDS with DRC, LVS, equiv
+and IR clean, 2,105 cells added and setup +0.170 ns at slow, and failed
+where the stand-in differed from the signed-off start and on 24 frozen nets
+over the fanout limit (fixed since). Trial B, on r15's final database,
+stopped in its second repair round: the incremental global route ended
+congested, and detailed routing refused the guides (DRT-0352). The table
+above therefore holds the frozen chip alone.
 
 ## RTL freeze
 
@@ -88,22 +95,29 @@ early sign-off on the placed database, the floorplan and scan check with its
 bad cases, and every own check's failing case. `make bench` runs the
 testbench alone and `make place` the flow to placement.
 
-`make signoff` rebuilds the chip from a clean build folder: the flow to
-detailed routing (variant `base`), the repair stage on the routed database
-(variant `repair`, `make repair`: extraction as sign-off reads it, then three
-functional rounds and a capture round of repair and incremental routing;
-each functional round repairs the nets over a slew or capacitance limit on
-their extracted wires one by one, for their detour around the SRAM rows),
-the flow's finish stage, the GDS with seal ring and fill, then `signoff run
-signoff/woodchuck.toml --record` and the project's own checks (scan shift
-simulation, four-state simulation, supply current density, pad strap
-current, utilization, the floorplan and scan check on the final database,
-and the clock tree report). `make views` writes the hand-off views of the
-frozen chip and of the ECO, `make pads-check` holds the pad list and bond
-diagram to each final database, and `make reports` writes excerpts of their
-timing and IR reports (integration notes, "Rebuilding the databases"). The chip
-is one flat level, so there is no hierarchy to time across: the sign-off
-timing is the flat timing.
+`make signoff` rebuilds both databases from a clean build folder. The frozen
+chip: the flow to detailed routing (variant `base`), the repair stage on the
+routed database (variant `repair`, `make repair`: extraction as sign-off
+reads it, then three functional rounds and a capture round of repair and
+incremental routing; each functional round repairs the nets over a slew or
+capacitance limit on their extracted wires one by one, for their detour
+around the SRAM rows), the flow's finish stage, the GDS with seal ring and
+fill, then `signoff run signoff/woodchuck.toml --record` and the project's
+own checks (scan shift simulation, four-state simulation, supply current
+density, pad strap current, utilization, the floorplan and scan check on the
+final database, and the clock tree report). Then the error-bound change on
+that database (variant `bound`, `make bound-db`: the patched RTL's
+synthesis, its cones copied in and placed beside the error-line SRAMs with
+every frozen cell locked, three rounds of repair of the new cells alone and
+incremental routing, finish, GDS with seal ring and fill), `signoff run
+signoff/woodchuck_eco.toml --record` and the same own checks on it (`make
+bound-checks`, which also holds outline, pads and macros to the frozen
+chip's). Last, `make views` writes the hand-off views of both databases,
+`make pads-check` holds the pad list and bond diagram to each final
+database, and `make reports` writes excerpts of their timing and IR reports
+(integration notes, "Rebuilding the databases"). The chip is one flat level,
+so there is no hierarchy to time across: the sign-off timing is the flat
+timing.
 
 The tools are those installed on the machine: the `signoff` command (the
 project's sign-off), OpenROAD-flow-scripts with OpenROAD and Yosys, Verilator,
