@@ -27,7 +27,7 @@ KEEPOUT     = 250
 KEEPOUT_BOX = $(shell echo "$(CORE_ORIGIN) $(CORE_WIDTH) $(KEEPOUT)" | \
               awk '{printf "%.2f %.2f %.2f %.2f", $$1 + $$2 - $$3, $$1, $$1 + $$2, $$1 + $$3}')
 
-.PHONY: signoff signoff-run gds route-image repair
+.PHONY: signoff signoff-run bound-db-image gds route-image repair
 
 # Routed database of the base variant
 $(RESULTS)/5_route.odb:
@@ -93,16 +93,17 @@ route-image: $(REPAIR_RESULTS)/6_final.odb
 # Sign-off from a clean checkout: the frozen chip, its sign-off and the
 # project's own checks, then the error-bound change on the frozen chip's
 # database with its own sign-off and checks, and the hand-off views, pad
-# check and report excerpts of both. Every part runs, and the target fails
-# if any failed.
+# check and report excerpts of both. The frozen chip's sign-off and the
+# change's database both start from the frozen chip's final database and
+# run side by side (eight threads each). Every part runs, and the target
+# fails if any failed.
 signoff:
 	rm -rf build/flow build/signoff build/bound build/checks build/views build/pads build/reports
 	$(MAKE) --no-print-directory gds route-image
 	status=0; \
-	$(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) --no-print-directory -j 2 -k signoff-run bound-db-image || status=1; \
 	$(MAKE) --no-print-directory -k scan-sim four-state current-density pad-current \
 	  utilization floorplan-final clock-report || status=1; \
-	$(MAKE) --no-print-directory bound-db bound-image || status=1; \
 	$(MAKE) --no-print-directory bound-signoff || status=1; \
 	$(MAKE) --no-print-directory bound-checks || status=1; \
 	$(MAKE) --no-print-directory -k views pads-check reports || status=1; \
@@ -112,3 +113,8 @@ signoff:
 # the run's record.
 signoff-run: $(FINAL_GDS)
 	$(SIGNOFF) run signoff/woodchuck.toml -j 8 --record
+
+# The change's database and its picture, in one make so that the two share
+# its stages
+bound-db-image:
+	$(MAKE) --no-print-directory -j 1 bound-db bound-image

@@ -263,6 +263,18 @@ global_route -end_incremental -allow_congestion \
 # Detailed routing, with the frozen cells still locked while antenna
 # diodes are placed
 source $::env(FLOW_SCRIPTS)/incremental_route.tcl
+# The antenna repair between detailed routes places its diodes through an
+# incremental global route of its own. Where the global router's model of the
+# edited database is congested, which the detailed router routes through, it
+# marks every guide congested unless told to allow it, and the next detailed
+# route refuses them (a trial's second round: 0 violations after the first
+# detailed route, one diode, then DRT-0352 "Input route guides are
+# congested"). The ECO's antenna repair therefore allows congestion, as the
+# incremental global route above does; the frozen chip's script is unchanged.
+rename repair_antennas bound_frozen_repair_antennas
+proc repair_antennas {args} {
+  bound_frozen_repair_antennas -allow_congestion {*}$args
+}
 incremental_route bound_$round
 foreach inst $locked {
   $inst setPlacementStatus PLACED
