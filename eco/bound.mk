@@ -77,7 +77,12 @@ $(FROZEN_SYNTH):
 # took to +0.190 ns before routing; the third round is for what that routing
 # moves. The flow's finish and GDS stages then run in this variant as they do
 # for the frozen chip.
-BOUND_ROUNDS = 1 2 3
+# A round that finds nothing to repair leaves its input as it is, so the
+# fourth round costs nothing where the third converged.
+BOUND_ROUNDS = 1 2 3 4
+# Sites of padding on each side of a new cell while it is legalised
+BOUND_PADDING ?= 1
+export BOUND_PADDING
 $(BOUND_RESULTS)/5_route.odb: $(REPAIR_RESULTS)/6_final.odb $(BOUND_SYNTH) $(BOUND_SCRIPTS)
 	rm -f $(BOUND_RESULTS)/5_* $(BOUND_RESULTS)/6_*
 	rm -rf $(BOUND_LOGS)

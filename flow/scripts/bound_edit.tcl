@@ -672,7 +672,9 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+bound_pad_unlocked $::env(BOUND_PADDING)
 detailed_placement
+bound_pad_unlocked 0
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

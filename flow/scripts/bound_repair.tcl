@@ -5,6 +5,7 @@
 utl::set_metrics_stage "bound__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_SCRIPTS)/repair_parasitics.tcl
+source $::env(FLOW_SCRIPTS)/bound_common.tcl
 set ::clock_tree_built 1
 set input $::env(BOUND_INPUT)
 set round $::env(BOUND_ROUND)
@@ -131,7 +132,16 @@ proc change_slacks {label} {
 }
 
 # Global routing state, for the incremental reroute of the changed nets
+# The first round starts from the frozen chip's guides. A later round plans
+# every net afresh: the guides that the round before left behind carry its
+# incremental route's overflow, and a trial's third round stopped on one of
+# them that reached only one of its net's two pins (RSZ-0074).
 source $::env(FLOW_SCRIPTS)/route.tcl
+if {$round > 1} {
+  foreach net [$block getNets] {
+    $net clearGuides
+  }
+}
 if {![grt::have_routes]} {
   global_route -allow_congestion -congestion_report_file $reports/bound_congestion_start_$round.rpt
 }
@@ -200,7 +210,12 @@ change_slacks "after repair_design"
 # Setup repair keeps the buffers, gates and pin order that routed wires
 # join: a removed buffer, a cloned gate or a swapped pin would change a net
 # whose wire is kept.
-repair_timing -setup -setup_margin 0.15 -repair_tns 100 -skip_buffer_removal \
+# The first round plans on placement estimates with the margin of the frozen
+# chip's repair stage. Later rounds plan on routed wires but move cells whose
+# nets are routed again, which cost a trial's second round 4.8 ns at slow
+# between its plan (+0.199 ns) and its routed result, so they keep more.
+set setup_margin [expr {$round > 1 ? 0.3 : 0.15}]
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal \
   -skip_gate_cloning -skip_pin_swap
 change_slacks "after setup repair"
 repair_timing -hold -hold_margin 0.10 -setup_margin 0.0
@@ -227,7 +242,9 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+bound_pad_unlocked $::env(BOUND_PADDING)
 detailed_placement
+bound_pad_unlocked 0
 check_placement -verbose
 
 # Nets whose pins the repair added, moved or resized
@@ -256,6 +273,15 @@ dict for {name net} $touched {
   }
 }
 bound_log "$changed_cells cells new, moved or resized by the repair; wires removed from $rewired nets."
+
+# A round that changed nothing leaves its input as it is: the database is
+# already routed, filled and extracted, and routing it again would only move
+# wires.
+if {$round > 1 && $changed_cells == 0} {
+  bound_log "Round $round: nothing to repair; its input is the result."
+  file copy -force $::env(RESULTS_DIR)/$input.odb $::env(RESULTS_DIR)/5_route.odb
+  exit
+}
 
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $reports/bound_congestion_$round.rpt
