@@ -80,7 +80,9 @@ $(FROZEN_SYNTH):
 # A round that finds nothing to repair leaves its input as it is, so the
 # fourth round costs nothing where the third converged.
 BOUND_ROUNDS = 1 2 3 4
-# Sites of padding on each side of a new cell while it is legalised
+# Sites of padding on each side of a new cell while it is legalised. A
+# trial's first detailed route of the change took 32 minutes with 2 sites and
+# 52 without.
 BOUND_PADDING ?= 1
 export BOUND_PADDING
 $(BOUND_RESULTS)/5_route.odb: $(REPAIR_RESULTS)/6_final.odb $(BOUND_SYNTH) $(BOUND_SCRIPTS)

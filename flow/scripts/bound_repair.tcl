@@ -132,16 +132,7 @@ proc change_slacks {label} {
 }
 
 # Global routing state, for the incremental reroute of the changed nets
-# The first round starts from the frozen chip's guides. A later round plans
-# every net afresh: the guides that the round before left behind carry its
-# incremental route's overflow, and a trial's third round stopped on one of
-# them that reached only one of its net's two pins (RSZ-0074).
 source $::env(FLOW_SCRIPTS)/route.tcl
-if {$round > 1} {
-  foreach net [$block getNets] {
-    $net clearGuides
-  }
-}
 if {![grt::have_routes]} {
   global_route -allow_congestion -congestion_report_file $reports/bound_congestion_start_$round.rpt
 }
@@ -214,9 +205,18 @@ change_slacks "after repair_design"
 # chip's repair stage. Later rounds plan on routed wires but move cells whose
 # nets are routed again, which cost a trial's second round 4.8 ns at slow
 # between its plan (+0.199 ns) and its routed result, so they keep more.
-set setup_margin [expr {$round > 1 ? 0.3 : 0.15}]
+# Later rounds also only size: their new buffers were planned on the global
+# routes that the previous round left, and a trial's third round, and a
+# second round on fresh global routes, stopped on a route that missed pins
+# of its net (RSZ-0074).
+set setup_margin 0.15
+set setup_moves {}
+if {$round > 1} {
+  set setup_margin 0.3
+  set setup_moves -skip_buffering
+}
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal \
-  -skip_gate_cloning -skip_pin_swap
+  -skip_gate_cloning -skip_pin_swap {*}$setup_moves
 change_slacks "after setup repair"
 repair_timing -hold -hold_margin 0.10 -setup_margin 0.0
 change_slacks "after hold repair"
