@@ -674,6 +674,13 @@ foreach inst [$block getInsts] {
 }
 bound_pad_unlocked $::env(BOUND_PADDING)
 detailed_placement
+# The mean of the nets puts a unit's cells in one heap, which the detailed
+# placer spreads without regard to their nets, so that cells of one chain can
+# end up far apart. The detailed placer's improvement (swaps and moves of
+# the unlocked cells) then shortens their nets: on a trial's edit it took the
+# change's nets from 232,944 to 182,865 um of half-perimeter and the worst
+# estimated slack to E's data pins from -0.012 to +1.343 ns at slow.
+improve_placement
 bound_pad_unlocked 0
 foreach inst $locked {
   $inst setPlacementStatus PLACED

@@ -215,8 +215,24 @@ if {$round > 1} {
   set setup_margin 0.3
   set setup_moves -skip_buffering
 }
+# A repair that only sizes buffers no net, so the frozen cells that the new
+# nets feed are untouchable too while it runs (a trial's third round resized
+# the frozen hold buffer hold13289 on an E data pin).
+set open_loads {}
+if {$round > 1} {
+  dict for {name flag} $new_net_loads {
+    set inst [$block findInst $name]
+    if {![dict exists $new_cells $name] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend open_loads $inst
+    }
+  }
+}
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal \
   -skip_gate_cloning -skip_pin_swap {*}$setup_moves
+foreach inst $open_loads {
+  $inst setDoNotTouch 0
+}
 change_slacks "after setup repair"
 repair_timing -hold -hold_margin 0.10 -setup_margin 0.0
 change_slacks "after hold repair"
