@@ -69,16 +69,16 @@ $(FROZEN_SYNTH):
 
 # The change on the frozen chip's final database
 # The cones are read from the patched netlist, then copied into the frozen
-# database and placed. Three rounds of repair follow, each on an extraction
-# of its input and each routed. The first repairs on placement estimates of
-# the new nets, the later ones on their routed wires. On r15's database the
-# first round's routed clamps were at -1.227 ns setup at slow (the SRAM data
-# pins of lane 0), which the second round's repair on the extracted wires
-# took to +0.190 ns before routing; the third round is for what that routing
-# moves. The flow's finish and GDS stages then run in this variant as they do
-# for the frozen chip.
-# A round that finds nothing to repair leaves its input as it is, so the
-# fourth round costs nothing where the third converged.
+# database and placed. Up to four rounds of repair follow, each on an
+# extraction of its input and each routed. The first repairs on placement
+# estimates of the new nets, the later ones on their routed wires, by sizing
+# alone. Without the detailed placer's improvement of the edit, trials'
+# first rounds routed the clamps at -1.8 to -2.9 ns setup at slow and later
+# rounds did not catch up (-0.166 ns after the fourth, run r18); with it, a
+# trial's first round routed at -0.437 ns and its second at +0.288 ns. A
+# round that finds nothing to repair leaves its input as it is. The flow's
+# finish and GDS stages then run in this variant as they do for the frozen
+# chip.
 BOUND_ROUNDS = 1 2 3 4
 # Sites of padding on each side of a new cell while it is legalised. A
 # trial's first detailed route of the change took 32 minutes with 2 sites and

@@ -443,13 +443,35 @@ set buffer_count 0
 dict for {unit flops} $clock_groups {
   incr buffer_count [expr {([llength $flops] + $fanout_limit - 1) / $fanout_limit}]
 }
-set clock_parents [parent_nets $clock_leaves]
+# A parent net that clocks a register or a clock gate itself is left alone:
+# a new leaf buffer and its wire on it slow that register's clock edge (a
+# run's sign-off: u_core.u_distributor.g_issue[2].value_copy[3]_reg on
+# clknet_5_3_0_core_clk_in_regs at 174.84 ps against 150 at typical).
+proc clocks_register {net} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] in {CLK GATE_N}} {
+      return 1
+    }
+  }
+  return 0
+}
+proc quiet_parents {parents} {
+  dict for {name entry} $parents {
+    if {[clocks_register [lindex $entry 0]]} {
+      set parents [dict remove $parents $name]
+    }
+  }
+  return $parents
+}
+set all_parents [parent_nets $clock_leaves]
+set clock_parents [quiet_parents $all_parents]
 set level 1
 while {[room_of $clock_parents] < $buffer_count} {
-  if {[dict size $clock_parents] == 0 || $level > 4} {
+  if {[dict size $all_parents] == 0 || $level > 4} {
     error "bound: no room in the core_clk tree for $buffer_count leaf buffers"
   }
-  set clock_parents [dict merge $clock_parents [parent_nets $clock_parents]]
+  set all_parents [dict merge $all_parents [parent_nets $all_parents]]
+  set clock_parents [quiet_parents $all_parents]
   incr level
 }
 bound_log "[dict size $clock_parents] parent nets up to level $level with room for [room_of $clock_parents] leaf buffers."

@@ -138,6 +138,74 @@ if {![grt::have_routes]} {
 }
 global_route -start_incremental
 
+# Frozen nets over the slew limit at a macro input
+# The change's routing detours some frozen nets beside the E macros (a run's
+# sign-off: lane 1's A_ADDR[8] at 0.679 ns and lane 3's A_WEN at 0.664 ns
+# against 0.595, each a frozen gate's net to the macro pin). A new buffer
+# beside the pin takes the pin off the frozen net, whose driver and other
+# loads stay as they are. The previous round's report on its routed result,
+# which is this round's input, names them.
+set pin_buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+set pin_buffers 0
+set pin_report ""
+for {set previous [expr {$round - 1}]} {$previous > 0} {incr previous -1} {
+  if {[file exists $reports/bound_electrical_after_$previous.rpt]} {
+    set pin_report $reports/bound_electrical_after_$previous.rpt
+    break
+  }
+}
+set pin_lines {}
+if {$pin_report ne ""} {
+  set in [open $pin_report]
+  set pin_lines [split [read $in] "\n"]
+  close $in
+}
+set section ""
+foreach line $pin_lines {
+  if {[regexp {^max (slew|capacitance|fanout)} $line -> kind]} {
+    set section $kind
+    continue
+  }
+  if {$section ne "slew" || ![string match "*VIOLATED*" $line]} {
+    continue
+  }
+  set pin_name [lindex $line 0]
+  set cut [string last / $pin_name]
+  set inst [$block findInst [string range $pin_name 0 [expr {$cut - 1}]]]
+  if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set iterm [$inst findITerm [string range $pin_name [expr {$cut + 1}] end]]
+  if {$iterm eq "NULL" || [$iterm isOutputSignal]} {
+    continue
+  }
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [dict exists $new_nets [$net getName]] || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set index 0
+  while {[$block findInst bound_pin_${round}_$index] ne "NULL"} {
+    incr index
+  }
+  set buffer [odb::dbInst_create $block $pin_buffer_master bound_pin_${round}_$index]
+  set pin_net [odb::dbNet_create $block bound_pin_${round}_${index}_net]
+  $iterm disconnect
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $pin_net
+  $iterm connect $pin_net
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  dict set new_cells [$buffer getName] 1
+  dict set new_nets [$pin_net getName] 1
+  incr pin_buffers
+  bound_log "Pin $pin_name buffered off its frozen net [$net getName]."
+}
+
+
 # Parasitics
 # Every routed net keeps its extracted parasitics, and the nets whose wires
 # the edit removed get placement estimates.
@@ -293,7 +361,7 @@ bound_log "$changed_cells cells new, moved or resized by the repair; wires remov
 # A round that changed nothing leaves its input as it is: the database is
 # already routed, filled and extracted, and routing it again would only move
 # wires.
-if {$round > 1 && $changed_cells == 0} {
+if {$round > 1 && $changed_cells == 0 && $pin_buffers == 0} {
   bound_log "Round $round: nothing to repair; its input is the result."
   file copy -force $::env(RESULTS_DIR)/$input.odb $::env(RESULTS_DIR)/5_route.odb
   exit

@@ -105,14 +105,18 @@ around the SRAM rows), the flow's finish stage, the GDS with seal ring and
 fill, then `signoff run signoff/woodchuck.toml --record` and the project's
 own checks (scan shift simulation, four-state simulation, supply current
 density, pad strap current, utilization, the floorplan and scan check on the
-final database, and the clock tree report). Then the error-bound change on
-that database (variant `bound`, `make bound-db`: the patched RTL's
-synthesis, its cones copied in and placed beside the error-line SRAMs with
-every frozen cell locked, three rounds of repair of the new cells alone and
-incremental routing, finish, GDS with seal ring and fill), `signoff run
-signoff/woodchuck_eco.toml --record` and the same own checks on it (`make
-bound-checks`, which also holds outline, pads and macros to the frozen
-chip's). Last, `make views` writes the hand-off views of both databases,
+final database, and the clock tree report). Beside that sign-off, the
+error-bound change is built on the same database (variant `bound`, `make
+bound-db`: the patched RTL's synthesis; its cones copied in, placed beside
+the error-line SRAMs, legalised with a site of padding each side and their
+nets shortened by the detailed placer's improvement, every frozen cell
+locked; up to four rounds of repair of the new cells alone and incremental
+routing, the first on placement estimates, the later ones on extracted
+wires and by sizing only, a round with nothing to repair keeping its input;
+finish, GDS with seal ring and fill). Then `signoff run
+signoff/woodchuck_eco.toml --record` and the same own checks on the change
+(`make bound-checks`, which also holds outline, pads and macros to the
+frozen chip's). Last, `make views` writes the hand-off views of both databases,
 `make pads-check` holds the pad list and bond diagram to each final
 database, and `make reports` writes excerpts of their timing and IR reports
 (integration notes, "Rebuilding the databases"). The chip is one flat level,
