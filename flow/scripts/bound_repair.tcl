@@ -138,13 +138,16 @@ if {![grt::have_routes]} {
 }
 global_route -start_incremental
 
-# Frozen nets over the slew limit at a macro input
+# Frozen nets over a macro pin's limit
 # The change's routing detours some frozen nets beside the E macros (a run's
-# sign-off: lane 1's A_ADDR[8] at 0.679 ns and lane 3's A_WEN at 0.664 ns
-# against 0.595, each a frozen gate's net to the macro pin). A new buffer
-# beside the pin takes the pin off the frozen net, whose driver and other
-# loads stay as they are. The previous round's report on its routed result,
-# which is this round's input, names them.
+# sign-off: lane 1's A_ADDR[8] at 0.679 ns and lane 3's A_WEN at 0.664 ns of
+# slew against 0.595, each a frozen gate's net to the macro pin; another's:
+# lane 2's and lane 1's A_DOUT[9] driving 77.04 and 71.55 fF against 64). A
+# new buffer beside the pin takes the pin off the frozen net: an input over
+# its slew limit is driven by the buffer, an output over its load drives the
+# buffer alone. The frozen net's cells stay as they are. The previous
+# round's report on its routed result, which is this round's input, names
+# the pins.
 set pin_buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
 set pin_buffers 0
 set pin_report ""
@@ -166,7 +169,7 @@ foreach line $pin_lines {
     set section $kind
     continue
   }
-  if {$section ne "slew" || ![string match "*VIOLATED*" $line]} {
+  if {$section ni {slew capacitance} || ![string match "*VIOLATED*" $line]} {
     continue
   }
   set pin_name [lindex $line 0]
@@ -176,7 +179,11 @@ foreach line $pin_lines {
     continue
   }
   set iterm [$inst findITerm [string range $pin_name [expr {$cut + 1}] end]]
-  if {$iterm eq "NULL" || [$iterm isOutputSignal]} {
+  if {$iterm eq "NULL"} {
+    continue
+  }
+  set output [$iterm isOutputSignal]
+  if {($section eq "slew") == $output} {
     continue
   }
   set net [$iterm getNet]
@@ -190,8 +197,15 @@ foreach line $pin_lines {
   set buffer [odb::dbInst_create $block $pin_buffer_master bound_pin_${round}_$index]
   set pin_net [odb::dbNet_create $block bound_pin_${round}_${index}_net]
   $iterm disconnect
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $pin_net
+  if {$output} {
+    # an output over its load drives the new buffer alone, which drives
+    # the frozen net
+    [$buffer findITerm A] connect $pin_net
+    [$buffer findITerm X] connect $net
+  } else {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $pin_net
+  }
   $iterm connect $pin_net
   lassign [$iterm getAvgXY] found pin_x pin_y
   $buffer setLocation $pin_x $pin_y
