@@ -179,3 +179,24 @@ over the core.
      - 0 (trial A)
      - not measured
      - `r17 <r17_eco_trials.rst>`_
+   * - r18
+     - ``make signoff`` of be6ddb5 from a clean checkout: the frozen chip
+       again (same database as r16) and its sign-off; the ECO at d3f128a
+       on it
+     - +0.17 (frozen); -0.166 (ECO)
+     - 0 (frozen); -0.208 (ECO)
+     - +0.071 (fast, shift); +0.070 (ECO)
+     - 0
+     - 0
+     - 0.731 (58%); 0.755 (ECO)
+     - `r18 <r18_release.rst>`_
+   * - r19
+     - error-bound ECO on the frozen chip's signed-off database, trials
+       T1 to T6 (make in clones of their commits)
+     - +0.169 (T5, sign-off)
+     - 0 (T5)
+     - +0.046 (T5)
+     - 0
+     - 0 (T5)
+     - 0.754 (T5)
+     - `r19 <r19_eco.rst>`_

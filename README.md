@@ -17,10 +17,15 @@ checkout of commit 9fa28e7) gave `SIGNOFF OPEN woodchuck: 27 passed; open:
 routing`, where the one open item is the routing `top_layer` `tool:` row
 (the check counts the 60 ports on the kit's TopMetal2 bond pads), and the
 project's own checks passed. Its final database
-(`build/flow/results/ihp-sg13g2/woodchuck/repair/6_final.odb` of that run,
-rebuilt exactly by `make signoff` at the pinned 8 threads) is the frozen
-chip's signed-off database, the start of the error-bound change. The RTL is
-frozen at commit e2f5f93 (see below). The figures name the run or check
+(`build/flow/results/ihp-sg13g2/woodchuck/repair/6_final.odb` of that run)
+is the frozen chip's signed-off database, the start of the error-bound
+change. Run r18, `make signoff` in a clean checkout of be6ddb5 at the pinned
+8 threads, rebuilt it with the same MD5 sum; its sign-off, run again by
+`make signoff-run` in the same folder after the run was cut short, gave the
+same verdict and figures, and the routing `tool:` row, tried again, still
+fails as before. Release 1.0 is not made: no single `make signoff` from a
+clean checkout has yet built and signed off both databases (see
+"Error-bound change"). The RTL is frozen at commit e2f5f93 (see below). The figures name the run or check
 that made them; runs/r16_reports.txt holds the worst path of each mode and
 corner and the IR drop of each rail.
 
@@ -62,18 +67,20 @@ are patches in `eco/` that `make bound-source` applies to a copy in
 `build/bound/src`; `git diff e2f5f93 -- rtl/` stays empty. The copy's bench
 (12 runs), coverage and mutants pass in CI under `signoff/woodchuck_eco.toml`.
 
-The ECO on the database is written (`make bound-db`, part of `make
+The ECO on the database runs by make (`make bound-db`, part of `make
 signoff`): the patched synthesis adds 1,870 cells, 45 of them flops, and its
 cones are copied into the frozen chip's final database beside the four E
-macros, repaired alone with every frozen cell locked and untouchable, and
-routed incrementally. It is not signed off. Trial A of record r17, on r15's
-base route as a stand-in start, reached a sealed GDS with DRC, LVS, equiv
-and IR clean, 2,105 cells added and setup +0.170 ns at slow, and failed
-where the stand-in differed from the signed-off start and on 24 frozen nets
-over the fanout limit (fixed since). Trial B, on r15's final database,
-stopped in its second repair round: the incremental global route ended
-congested, and detailed routing refused the guides (DRT-0352). The table
-above therefore holds the frozen chip alone.
+macros, placed and shortened by the detailed placer, repaired alone with
+every frozen cell locked and untouchable, and routed incrementally. It is
+not yet signed off. On the frozen chip's signed-off database, the flow of
+d3f128a (run r18) ended at -0.166 ns of setup; that of 2843fad (run r19,
+trial T5) met timing, setup +0.16873 ns and hold +0.046023 ns, with DRC,
+LVS, equiv, the frozen table (0 cells moved, removed or resized) and the
+cell goal (2,232 added of at most 3,740) passing, and failed on frozen nets
+that its routing had touched: two E macro inputs over their slew limit, two
+E outputs over their load and one register's clock at 160.6 ps against 150.
+Trial T6 of run r19 (e186707) carries a fix of each (runs/r19_eco.rst). The
+table above therefore holds the frozen chip alone.
 
 ## RTL freeze
 
