@@ -192,11 +192,12 @@ over the core.
      - `r18 <r18_release.rst>`_
    * - r19
      - error-bound ECO on the frozen chip's signed-off database, trials
-       T1 to T6 (make in clones of their commits)
-     - +0.169 (T5, sign-off)
-     - 0 (T5)
-     - +0.046 (T5)
+       T1 to T6 (make in clones of their commits); T6 signed off OPEN on the
+       routing tool row alone
+     - +0.168 (T6, sign-off)
+     - 0 (T6)
+     - +0.063 (T6, fast, shift)
      - 0
-     - 0 (T5)
-     - 0.754 (T5)
+     - 0 (T6)
+     - 0.754 (T6)
      - `r19 <r19_eco.rst>`_

@@ -61,8 +61,75 @@ Trials, in order
      - T5 with the leaf clock buffers kept off parent nets that clock a
        register, and buffers beside macro pins that the previous round left
        over a limit on a frozen net: round 2 buffered lane 1's ``A_ADDR[8]``,
-       lane 3's ``A_WEN`` and the ``A_DOUT[9]`` of lanes 3 and 0. Sign-off
-       below.
+       lane 3's ``A_WEN`` and the ``A_DOUT[9]`` of lanes 3 and 0. Signed off
+       OPEN on the routing ``tool:`` row alone (below).
+
+The ECO's signed-off database
+------------------------------
+
+Trial T6 is ``make bound-db bound-image``, ``make bound-signoff``, ``make
+bound-checks`` and ``make views-eco pads-check-eco reports-eco`` in a clone
+of e186707, on the frozen chip's signed-off database (r16's, which r18
+rebuilt with the same MD5 sum), at 8 threads. The database took 41 minutes,
+the sign-off 39. Its rounds changed 834, 99, 43 and 18 cells.
+
+Verdict: ``SIGNOFF OPEN woodchuck_eco (not signed off): 28 passed; open:
+routing; not applicable: lock, rebuilt, levels, faults, record``. The one
+open item is the routing ``top_layer`` ``tool:`` row, as for the frozen
+chip (the same 60 ports on the same bond pads).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - frozen chip (r16, r18)
+     - ECO (T6)
+   * - setup at slow, functional
+     - +0.16838 ns
+     - +0.16804 ns (the frozen chip's own path)
+   * - hold, worst mode and corner
+     - +0.07091 ns (fast, shift)
+     - +0.063411 ns (fast, shift and capture)
+   * - clock slew, worst register pin
+     - 127.5 ps
+     - 127.51 ps
+   * - slew, capacitance, fanout
+     - met
+     - met (28 of 28)
+   * - DRC, LVS, equiv
+     - clean
+     - clean (equiv of the final netlist against the patched RTL)
+   * - IR drop VDD, VSS
+     - 0.257%, 0.218%
+     - 0.259%, 0.220%
+   * - power at typical
+     - 93.969 mW
+     - 94.757 mW
+   * - cell area, wire length
+     - 731,180 um2, 2.3021e+06 um
+     - 754,390 um2, 2.5237e+06 um
+   * - frozen table
+     - 
+     - 0 changes to ports, pins, pin order, outline and placement; 2,230
+       cells added, 0 moved, removed or resized; 3,207 nets rerouted
+   * - cells added (goal)
+     - 
+     - 2,230 of at most 3,740
+
+Own checks (``make bound-checks``), all passing: scan shift through the four
+chains (1470, 1460, 1461 and 1461 flops, 3,068 shifts), four-state on RTL
+and netlist, current density at 0.244 of the limit, pad straps at most
+0.1127 of theirs, utilization 58.5% routed, and the floorplan and scan check
+with outline, the 356 pad-ring cells and the 12 macros as in the frozen
+chip (0 failed). Hand-off: the ECO's views were written, its pad list and
+bond diagram from the final database equal ``doc/``'s, and
+``runs/r19_reports.txt`` holds its worst path of each mode and corner and
+its IR drop of each rail. ``runs/r19_route.png`` is its layout;
+``runs/signoff.csv`` holds its figures (``woodchuck_eco`` rows).
+
+This is the change signed off on the frozen chip's database by make from a
+commit, not inside one clean-checkout ``make signoff``: the release run
+that builds both databases in one go is still to run.
 
 Causes
 ------
@@ -108,4 +175,4 @@ that the change's routing had touched:
   160.6 ps against 150 at typical, behind lane 2's new leaf buffer on
   ``clknet_5_3_0_core_clk_in_regs``.
 
-T6 carries a fix of each.
+T6 carries a fix of each, and its sign-off above has none of them.

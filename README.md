@@ -24,8 +24,9 @@ change. Run r18, `make signoff` in a clean checkout of be6ddb5 at the pinned
 `make signoff-run` in the same folder after the run was cut short, gave the
 same verdict and figures, and the routing `tool:` row, tried again, still
 fails as before. Release 1.0 is not made: no single `make signoff` from a
-clean checkout has yet built and signed off both databases (see
-"Error-bound change"). The RTL is frozen at commit e2f5f93 (see below). The figures name the run or check
+clean checkout has yet built and signed off both databases; the frozen
+chip (r16, r18) and the ECO (r19) are each signed off from make runs of
+their own (see "Error-bound change"). The RTL is frozen at commit e2f5f93 (see below). The figures name the run or check
 that made them; runs/r16_reports.txt holds the worst path of each mode and
 corner and the IR drop of each rail.
 
@@ -71,16 +72,34 @@ The ECO on the database runs by make (`make bound-db`, part of `make
 signoff`): the patched synthesis adds 1,870 cells, 45 of them flops, and its
 cones are copied into the frozen chip's final database beside the four E
 macros, placed and shortened by the detailed placer, repaired alone with
-every frozen cell locked and untouchable, and routed incrementally. It is
-not yet signed off. On the frozen chip's signed-off database, the flow of
-d3f128a (run r18) ended at -0.166 ns of setup; that of 2843fad (run r19,
-trial T5) met timing, setup +0.16873 ns and hold +0.046023 ns, with DRC,
-LVS, equiv, the frozen table (0 cells moved, removed or resized) and the
-cell goal (2,232 added of at most 3,740) passing, and failed on frozen nets
-that its routing had touched: two E macro inputs over their slew limit, two
-E outputs over their load and one register's clock at 160.6 ps against 150.
-Trial T6 of run r19 (e186707) carries a fix of each (runs/r19_eco.rst). The
-table above therefore holds the frozen chip alone.
+every frozen cell locked and untouchable, and routed incrementally; a frozen
+net that the change's routing takes over a macro pin's limit gets a buffer
+beside the pin. Trial T6 of run r19 (`make bound-db bound-image`, `make
+bound-signoff`, `make bound-checks` and the ECO's hand-off targets in a
+clone of e186707, on the frozen chip's signed-off database) gave `SIGNOFF
+OPEN woodchuck_eco: 28 passed; open: routing`, the same `tool:` row as the
+frozen chip, and every own check passed. It is the ECO's signed-off
+database. It was not built inside one clean-checkout `make signoff`, so
+Release 1.0 still waits for that run.
+
+| target | specification | ECO measured (run r19, T6) |
+|---|---|---|
+| core clock at slow, with 5% OCV | 115 MHz (8.695 ns) | setup WNS +0.168 ns (the frozen chip's own path; the change's paths +0.194 ns by the flow's extraction) |
+| hold, every mode and corner | met | +0.063 ns (fast, shift and capture) |
+| clock slew at the registers | 150 ps at typical | 127.51 ps |
+| slew, capacitance and fanout limits | met | met |
+| static IR drop per rail | 3% | 0.259% VDD, 0.220% VSS |
+| supply current density | DCCURRENTDENSITY | worst 0.244 of the limit; pad straps at most 0.1127 |
+| power at the typical corner | | 94.757 mW |
+| outline, pads, macros | unchanged | unchanged (sign-off's frozen table and the floorplan check) |
+| cells moved, removed, added | 0, 0, at most 3,740 | 0, 0, 2,230 |
+| DRC, LVS, equivalence | clean | clean; the final netlist proven against the patched RTL |
+
+runs/r19_eco.rst holds the trials that led there and their causes (the
+clamps' cells heaped by the edit's placement, frozen nets and one register
+clock that the change's routing and clock taps pushed over their limits),
+runs/r19_reports.txt the ECO's worst paths and IR drop, and
+runs/r19_route.png its layout.
 
 ## RTL freeze
 
