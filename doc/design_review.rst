@@ -143,9 +143,10 @@ The plan of the error-bound change (the ERROR_BOUND register and the clamp
 before each lane's error-line write data, built as an ECO on the frozen
 chip's database) was read in the same way, against the requirements and the
 plan alone, before its RTL was written. Rows E1 and E2 came from the first
-reading of the plan, E3 to E8 from a second one. "Not yet run" marks a
-check that exists only as part of the change's own sign-off, which has not
-yet passed on a database of the change (record r17 has its two trials).
+reading of the plan, E3 to E8 from a second one. The change's sign-off and
+own checks that cover them ran in run r19, trial T6, on the frozen chip's
+signed-off database (``SIGNOFF OPEN woodchuck_eco`` on the routing tool row
+alone).
 
 .. list-table::
    :header-rows: 1
@@ -166,7 +167,8 @@ yet passed on a database of the change (record r17 has its two trials).
        which stay. Frozen cells are locked and left out of repair, which
        works on new cells alone before the incremental detailed route. The
        goals are no cell moved and no cell removed beyond a named list.
-     - not yet run: the change's ``frozen`` check
+     - the change's sign-off in run r19 (trial T6): ``frozen`` 5 of 5, 0
+       cells moved, removed or resized
    * - E2
      - A 9-bit bound taken from the low bits of the 16-bit value wraps: 512,
        meant as no bound, gives 0 and zeroes every stored error, and 600
@@ -183,7 +185,8 @@ yet passed on a database of the change (record r17 has its two trials).
      - Only logic cells that the change removes are listed, each with its
        reason, and the removed-cells goal is their count (0 when the clamp
        is only inserted).
-     - not yet run: the change's ``frozen`` check
+     - the change's sign-off in run r19 (trial T6): ``frozen`` 5 of 5 with
+       an empty ``except`` list, 0 cells removed
    * - E4
      - Placing every new cell beside E would put the register's decode and
        saturation, which read about 26 frozen ``word_data`` nets, a
@@ -193,9 +196,8 @@ yet passed on a database of the change (record r17 has its two trials).
      - The register and its decode are placed beside the parser. Only the
        nine new register outputs, new nets that repair may buffer, run to
        the lane copies beside E.
-     - not yet run: slew, capacitance and slack of the ``word_data`` nets
-       (trial A of record r17: none among the electrical failures)
-       in the change's sign-off
+     - the change's sign-off in run r19 (trial T6): electrical 28 of 28 and
+       slack 51 of 51
    * - E5
      - The 45 new flops load frozen clock, reset and ``scan_en`` nets. A
        lane copy on the early SRAM clock branch would miss the 1.05 ns hold
@@ -207,8 +209,11 @@ yet passed on a database of the change (record r17 has its two trials).
        parent nets of ungated ``core_clk`` register leaves, never the SRAM
        branch, because every existing leaf is full at the fanout limit of
        8. ``scan_en`` reaches them through a new buffer per unit.
-     - bench ``bound_reset`` for the reset-free copies; the clock and
-       ``scan_en`` taps not yet run
+     - bench ``bound_reset`` for the reset-free copies; the change's
+       sign-off in run r19 (trial T6): clocks 18 of 18 (worst register
+       clock 127.51 ps) and hold +0.063 ns. The taps keep off parent nets
+       that clock a register themselves: trial T5 put one on such a net and
+       slowed that register's clock to 160.6 ps.
    * - E6
      - Linking new flops into the nearest chain can put a ``core_clk`` flop
        right behind a ``pix_clk`` flop with no lockup latch, and the chain
@@ -217,7 +222,8 @@ yet passed on a database of the change (record r17 has its two trials).
      - New flops are stitched only between two ``core_clk``-tree flops of
        one chain, and the chain description is written from the stitched
        database.
-     - not yet run: scan shift simulation of the change's netlist
+     - scan shift simulation of the change's netlist in run r19 (trial
+       T6): four chains, 3,068 shifts
    * - E7
      - The plan's estimate of about 1,500 cells is low, so a goal of twice
        the estimate would rest on the wrong figure.
