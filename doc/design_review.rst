@@ -146,7 +146,8 @@ plan alone, before its RTL was written. Rows E1 and E2 came from the first
 reading of the plan, E3 to E8 from a second one. The change's sign-off and
 own checks that cover them ran in run r19, trial T6, on the frozen chip's
 signed-off database (``SIGNOFF OPEN woodchuck_eco`` on the routing tool row
-alone).
+alone), and again in the release run r20, which rebuilt the same database
+(same MD5 sum) and gave the same verdict and figures.
 
 .. list-table::
    :header-rows: 1

@@ -87,6 +87,14 @@ These survivors change no pin under any input, so no test can catch them:
   undefined in test mode. The ``[[inserted]]`` entry holds ``scan_en`` at 0,
   but it names the layout stage, so the RTL mutants are still counted.
 
+In the release run r20, both sign-offs (the frozen chip's and the
+error-bound change's, whose draw is over the patched copy) left the same
+five survivors on the default draw: the clock gate's test enable stuck at
+0, the overlap table's read enable held on during a write, ``start_step``
+and the error line's ``read_pending`` without reset, and the decision
+line's word-complete compare stuck at 1. Each is of a kind listed above;
+none lies in the ERROR_BOUND register or the clamps.
+
 Own checks
 ----------
 

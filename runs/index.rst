@@ -201,3 +201,15 @@ over the core.
      - 0 (T6)
      - 0.754 (T6)
      - `r19 <r19_eco.rst>`_
+   * - r20
+     - Release 1.0: ``make signoff`` of 9945f4f from a clean checkout, both
+       databases rebuilt (r16's and r19 T6's MD5 sums), both signed off
+       OPEN on the routing tool row alone, every own check and the hand-off
+       passing
+     - +0.168 (frozen); +0.168 (ECO)
+     - 0
+     - +0.071 (frozen); +0.063 (ECO)
+     - 0
+     - 0
+     - 0.731 (58%); 0.754 (ECO)
+     - `r20 <r20_release.rst>`_

@@ -11,41 +11,51 @@ overlap table). The chip is one flat level with an 80-pad ring.
 
 ## Status
 
-The frozen chip is signed off at the specification's targets, with one
-item open as a fault of the command. Run r16 (`make signoff` in a clean
-checkout of commit 9fa28e7) gave `SIGNOFF OPEN woodchuck: 27 passed; open:
-routing`, where the one open item is the routing `top_layer` `tool:` row
-(the check counts the 60 ports on the kit's TopMetal2 bond pads), and the
-project's own checks passed. Its final database
-(`build/flow/results/ihp-sg13g2/woodchuck/repair/6_final.odb` of that run)
-is the frozen chip's signed-off database, the start of the error-bound
-change. Run r18, `make signoff` in a clean checkout of be6ddb5 at the pinned
-8 threads, rebuilt it with the same MD5 sum; its sign-off, run again by
-`make signoff-run` in the same folder after the run was cut short, gave the
-same verdict and figures, and the routing `tool:` row, tried again, still
-fails as before. Release 1.0 is not made: no single `make signoff` from a
-clean checkout has yet built and signed off both databases; the frozen
-chip (r16, r18) and the ECO (r19) are each signed off from make runs of
-their own (see "Error-bound change"). The RTL is frozen at commit e2f5f93 (see below). The figures name the run or check
-that made them; runs/r16_reports.txt holds the worst path of each mode and
-corner and the IR drop of each rail.
+Release 1.0 is made: one `make signoff` in a clean checkout of commit
+9945f4f (run r20, runs/r20_release.rst) rebuilt the frozen chip and the
+error-bound change, and gave `SIGNOFF OPEN woodchuck: 27 passed; open:
+routing` and `SIGNOFF OPEN woodchuck_eco: 28 passed; open: routing`. At
+both the one open item is the routing `top_layer` `tool:` row (the check
+counts the 60 ports on the kit's TopMetal2 bond pads; tried again in r20,
+it still fails that way), and every own check and the hand-off passed.
 
-| target | specification | measured | source |
-|---|---|---|---|
-| core clock at slow, with 5% OCV | 115 MHz (8.695 ns) | setup WNS +0.168 ns | sign-off of run r16 |
-| hold, every mode and corner | met | +0.071 ns (fast, shift and capture), +0.091 ns (fast, functional) | sign-off of run r16 |
-| pixel input window, drop output budget | 1.0 to 4.0 ns in, 3.5 / 1.0 ns out | met | sign-off of run r16 |
-| clock slew at the registers | 150 ps at typical | 127.5 ps | sign-off of run r16 |
-| slew, capacitance and fanout limits | met | met | sign-off of run r16 |
-| pixel input rate of the workload | at least 99 Mpixel/s | 99.9 Mpixel/s | bench run `test=workload` |
-| starting utilization | 53% | 53.0% (57.8% routed) | utilization check and sign-off of run r16 |
-| cells | about 30,000 planned, 60,000 ceiling | 27,140 logic cells at synthesis, 37,901 placed | sign-off of run r16 |
-| static IR drop per rail | 3% | 0.257% VDD, 0.218% VSS, fed at every core supply pad | sign-off of run r16 |
-| supply current density | DCCURRENTDENSITY of the technology LEF | worst 0.241 of the limit (TopVia2); pad straps at most 0.112 of their limit | `scripts/current_density.py`, `scripts/pad_current.py`, run r16 |
-| power at the typical corner | | 94.0 mW | sign-off of run r16 |
-| routing | Metal1 to Metal5, no violation | 0 router violations, no signal wire above Metal5; 60 ports on the bond pads counted on TopMetal2 (`tool:` row) | sign-off and floorplan check of run r16 |
-| keep-out 250 x 250 um south-east | no cells, no Metal1 to Metal4, no fill | met | floorplan check, fill script |
-| DRC, LVS | clean | clean (SRAMs and pads black boxes to the deck) | sign-off of run r16 |
+Closed: every target of the tables below, for both databases; the change's
+function, bench runs, coverage and mutants; the hand-off views, pad list
+and bond diagram of both; both databases rebuilt from committed files by
+one command. Open: the routing `tool:` row at both, which the floorplan
+check's `signal_layers` item stands in for (see "Using it").
+
+The frozen chip's final database
+(`build/flow/results/ihp-sg13g2/woodchuck/repair/6_final.odb`) is the
+same in runs r16, r18 and r20 (MD5 sum fdf58052…), and it is the start of
+the error-bound change. The RTL is frozen at commit e2f5f93 (see below).
+The figures name the run or check that made them; runs/r20_reports.txt
+holds the worst path of each mode and corner and the IR drop of each rail
+for both databases.
+
+The frozen chip and the error-bound change, each as signed off in run r20
+(`signoff run signoff/woodchuck.toml` and `signoff/woodchuck_eco.toml`,
+own checks as named):
+
+| target | specification | frozen chip | error-bound change | source |
+|---|---|---|---|---|
+| core clock at slow, with 5% OCV | 115 MHz (8.695 ns) | setup WNS +0.168 ns | +0.168 ns (the frozen chip's own path) | sign-off |
+| hold, every mode and corner | met | +0.071 ns (fast, shift and capture), +0.091 ns (fast, functional) | +0.063 ns (fast, shift and capture), +0.087 ns (fast, functional) | sign-off |
+| pixel input window, drop output budget | 1.0 to 4.0 ns in, 3.5 / 1.0 ns out | met | met | sign-off |
+| clock slew at the registers | 150 ps at typical | 127.49 ps | 127.51 ps | sign-off |
+| slew, capacitance and fanout limits | met | met (28 of 28) | met (28 of 28) | sign-off |
+| pixel input rate of the workload | at least 99 Mpixel/s | 99.9 Mpixel/s | 99.9 Mpixel/s | sign-off's bench, `test=workload` |
+| utilization | 53% at the start | 53.0% (57.8% routed) | 58.5% routed | utilization check, sign-off |
+| cells | about 30,000 planned, 60,000 ceiling | 27,140 logic cells at synthesis, 37,901 placed | 29,010 at synthesis, 40,148 placed | sign-off |
+| static IR drop per rail | 3% | 0.257% VDD, 0.218% VSS | 0.259% VDD, 0.220% VSS | sign-off, fed at every core supply pad |
+| supply current density | DCCURRENTDENSITY of the technology LEF | worst 0.241 of the limit (TopVia2); pad straps at most 0.1115 | 0.244 (TopVia2); pad straps at most 0.1127 | `scripts/current_density.py`, `scripts/pad_current.py` |
+| power at the typical corner | | 93.97 mW | 94.76 mW | sign-off |
+| routing | Metal1 to Metal5, no violation | 0 router violations, no signal wire above Metal5; 60 ports on the bond pads counted on TopMetal2 (`tool:` row) | the same | sign-off, floorplan check |
+| keep-out 250 x 250 um south-east | no cells, no Metal1 to Metal4, no fill | met | met | floorplan check, fill script |
+| outline, pads, macros | unchanged by the change | | unchanged | sign-off's frozen table, floorplan check |
+| cells moved, removed, added by the change | 0, 0, at most twice the change's estimate (3,740) | | 0, 0, 2,230 | sign-off's frozen table and goals |
+| equivalence | final netlist against its RTL | proven (frozen RTL) | proven (patched RTL) | sign-off |
+| DRC, LVS | clean | clean (SRAMs and pads black boxes to the deck) | clean | sign-off |
 
 The core is 1,814.40 um square at (362.88, 362.88) um and the die 2,540 um
 square (6,451,600 um2, the outline goal), as in every run since r06.
@@ -74,32 +84,35 @@ cones are copied into the frozen chip's final database beside the four E
 macros, placed and shortened by the detailed placer, repaired alone with
 every frozen cell locked and untouchable, and routed incrementally; a frozen
 net that the change's routing takes over a macro pin's limit gets a buffer
-beside the pin. Trial T6 of run r19 (`make bound-db bound-image`, `make
-bound-signoff`, `make bound-checks` and the ECO's hand-off targets in a
-clone of e186707, on the frozen chip's signed-off database) gave `SIGNOFF
-OPEN woodchuck_eco: 28 passed; open: routing`, the same `tool:` row as the
-frozen chip, and every own check passed. It is the ECO's signed-off
-database. It was not built inside one clean-checkout `make signoff`, so
-Release 1.0 still waits for that run.
-
-| target | specification | ECO measured (run r19, T6) |
-|---|---|---|
-| core clock at slow, with 5% OCV | 115 MHz (8.695 ns) | setup WNS +0.168 ns (the frozen chip's own path; the change's paths +0.194 ns by the flow's extraction) |
-| hold, every mode and corner | met | +0.063 ns (fast, shift and capture) |
-| clock slew at the registers | 150 ps at typical | 127.51 ps |
-| slew, capacitance and fanout limits | met | met |
-| static IR drop per rail | 3% | 0.259% VDD, 0.220% VSS |
-| supply current density | DCCURRENTDENSITY | worst 0.244 of the limit; pad straps at most 0.1127 |
-| power at the typical corner | | 94.757 mW |
-| outline, pads, macros | unchanged | unchanged (sign-off's frozen table and the floorplan check) |
-| cells moved, removed, added | 0, 0, at most 3,740 | 0, 0, 2,230 |
-| DRC, LVS, equivalence | clean | clean; the final netlist proven against the patched RTL |
+beside the pin. The change's database was first signed off in trial T6 of
+run r19 (make in a clone of e186707 on the frozen chip's database); the
+release run r20 rebuilt it with the same MD5 sum inside `make signoff`, and
+its figures stand beside the frozen chip's in the table above. The change's
+paths themselves have +0.194 ns of setup by the flow's extraction (run
+r19, its last repair round); the worst setup path of the change's sign-off is the frozen chip's own.
 
 runs/r19_eco.rst holds the trials that led there and their causes (the
 clamps' cells heaped by the edit's placement, frozen nets and one register
 clock that the change's routing and clock taps pushed over their limits),
-runs/r19_reports.txt the ECO's worst paths and IR drop, and
-runs/r19_route.png its layout.
+and runs/r19_route.png the change's layout, which r20 drew again byte for
+byte.
+
+## Release 1.0
+
+Release 1.0 is commit 9945f4f, and run r20 its record
+(runs/r20_release.rst): `make signoff` in a clean checkout, with an empty
+home and a reduced environment (`env -i` with `PATH`, `PDK_ROOT`,
+`FLOW_HOME` and `PYTHON_EXE`), at the pinned 8 threads, in 2 h 29 min. It built both databases, ran both sign-offs (`SIGNOFF OPEN` at
+both, on the routing `tool:` row alone), every own check of both, and the
+hand-off: `build/views/woodchuck` and `build/views/woodchuck_eco` (GDS with
+seal ring and fill, LEF, netlist, Liberty and SPEF per corner, SDC per
+mode), the pad list and bond diagram regenerated from each final database
+and equal to `doc/pad_list.rst` and `doc/bond_diagram.svg`, and the report
+excerpts kept in runs/r20_reports.txt. The integration notes
+(`doc/integration.rst`) give the pads and supplies, the keep-out, clocks and
+port budgets, the ERROR_BOUND register, the kit notes and how to rebuild
+each database. Commits after 9945f4f change only runs/, the README and
+doc/.
 
 ## RTL freeze
 
