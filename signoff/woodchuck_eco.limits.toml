@@ -158,3 +158,13 @@ min = 99.0
 [[goal]]
 figure = "die_area_um2"
 max = 6451600
+
+# power recovery: the workload's power at the typical corner, and the
+# standard-cell area
+[[goal]]
+figure = "power_mw"
+max = 86.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 690000
