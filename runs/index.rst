@@ -213,3 +213,14 @@ over the core.
      - 0
      - 0.731 (58%); 0.754 (ECO)
      - `r20 <r20_release.rst>`_
+   * - r21
+     - Release 1.0's frozen chip rebuilt on a new machine from c2ac0f9
+       (r16's MD5 sum), signed off OPEN on the routing tool row alone; its
+       clock tree report as the baseline of the clock tree work
+     - +0.168
+     - 0
+     - +0.071
+     - 0
+     - 0
+     - 0.731 (58%)
+     - `r21 <r21_tree_baseline.rst>`_
