@@ -19,6 +19,16 @@ both the one open item is the routing `top_layer` `tool:` row (the check
 counts the 60 ports on the kit's TopMetal2 bond pads; tried again in r20,
 it still fails that way), and every own check and the hand-off passed.
 
+The specification's limits now also hold a power goal (at most 86.0 mW)
+and a standard-cell area goal (at most 690,000 um2) for both
+configurations. Release 1.0 reads 93.97 and 94.76 mW, and 731,180 and
+754,386 um2 (run r20), so both goals stand in the pending list with those
+figures until a planned clock tree in place of the tool's default
+(`sg13g2_buf_16` cells alone) meets them. Run r21 rebuilt the frozen chip
+from Release 1.0's files with the same database and kept its clock tree
+report as the baseline of that work (runs/r21_tree_baseline.rst). No new
+tree has been built or run yet.
+
 Closed: every target of the tables below, for both databases; the change's
 function, bench runs, coverage and mutants; the hand-off views, pad list
 and bond diagram of both; both databases rebuilt from committed files by
