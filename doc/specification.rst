@@ -304,9 +304,119 @@ Clocks
 The three input clocks meet only at the two FIFOs, the core-ready,
 error-flag and ``head_ready`` synchronizers and the reset synchronizers. In
 test mode a clock mux at the root of the pixel and head trees selects
-``core_clk``. The SRAM clock pins are taken from an earlier point of the
-``core_clk`` tree, about 0.5 ns ahead of the lane registers, which helps both
-the long E read and the large SRAM input hold.
+``core_clk``. The SRAM clock pins are clocked about 0.5 ns ahead of the lane
+registers, which helps both the long E read and the large SRAM input hold
+(see Clock trees).
+
+Clock trees
+-----------
+
+Every register clock pin is reached through buffers from its clock's root:
+the ``core_clk`` pad's input net, the output of the pixel tree's test mux,
+and the output of the head tree's test mux. The trees are built in three
+steps at the clock tree stage and padded once more on the global routes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 56
+
+   * - clock
+     - sinks
+     - branches
+   * - ``core_clk``
+     - 4,680 registers, 12 SRAMs
+     - 539 free registers, 40 clock gates: per lane ``datapath`` (419),
+       ``line`` (222), ``diffuse`` (138 or 139), ``read`` (92) and
+       ``loop`` (28), four table copies in the parser (72 each) and sixteen
+       drop FIFO words (16 each)
+   * - ``pix_clk``
+     - 1,095 registers
+     - 71 free registers, 32 pixel FIFO words (32 each)
+   * - ``head_clk``
+     - 40 registers
+     - free, and the ``drop_clk`` inverter
+
+First, the tree builder clusters the registers of each branch into leaves of
+at most eight sinks within 60 um, the kit's fanout limit, each driven by a
+``sg13g2_buf_4``. Above the leaves it builds an H-tree with ``sg13g2_buf_8``
+at each branching point and a ``sg13g2_buf_16`` at the root of each branch,
+with a buffer at least every 200 um of wire. No dummy loads are used, since
+the branches are balanced by the padding below. At 8 fF, a ``buf_8`` input
+is half that of the ``buf_16`` that the tree builder picks when given no
+list, and a ``buf_4`` input is 3.7 fF.
+
+Second, the clock gates are fed again. The tree builder drives them from a
+tree of their own that spans the whole core with leaves that serve gates
+800 um apart, which puts a gate's clock pin 1.6 to 1.9 ns after the edge and
+its registers up to a nanosecond behind the free registers. Instead, gates
+within 200 um of each other share a ``buf_8`` feed at their centre, at most
+eight to a feed, the feeds hang on ``buf_16`` hubs of at most eight, and the
+hubs on the root through a trunk with a ``buf_16`` every 600 um. Each SRAM
+gets a ``buf_4`` of its own beside its clock pin, fed the same way as a
+gate. The gate tree that the tree builder made is then removed.
+
+Third, the latest registers set the clock's insertion delay, so every stage
+on their clock paths (those within 0.15 ns of the latest) that takes more
+than 0.2 ns gets the next buffer size up, in up to three rounds. Then every
+branch whose registers all arrive more than 60 ps before the clock's latest
+register is padded with ``sg13g2_buf_2``, at its highest point
+(a buffer's input, a gate's clock pin, or a lone register's clock pin on an
+upper net), one buffer a round with a new estimate after each, until no such
+branch is left. Each SRAM clock is padded the same way until it arrives
+0.5 ns before the clock's latest register. This lead leaves time for the
+6.5 ns E read and covers most of the SRAM input hold of up to 1.05 ns at
+slow, while the SRAM outputs' hold at the registers they feed still holds
+at fast, since an SRAM's clock-to-output exceeds the lead there.
+
+Global routing moves arrivals by up to 0.6 ns from the placement estimate
+that the tree stage balances on, mostly on long upper nets that take detours
+(run r22, trial t12: ``core_clk`` registers 2.51 to 2.73 ns on the placement
+estimate and 2.59 to 3.21 ns on the global routes, at slow). The third step
+is therefore run again after global routing, on its parasitics, with an
+incremental route after each round.
+
+The tree stage of trial t12 has 463 leaf ``buf_4``, 495 ``buf_8`` and 580
+``buf_16`` from the tree builder and 537 ``buf_2`` for padding, 50,600 um2 in
+all against 88,800 um2 for the tree builder's own choice (trial t0), with no
+dummy loads against 308. Its clock nets have 277 mm of half-perimeter wire,
+about 42 pF at 0.152 fF/um. With 17.1 pF of register clock pins and 17.4 pF
+of buffer inputs, the switched capacitance is about 77 pF, or 12 mW at
+1.2 V and 115 MHz, where the tree builder's own choice has 32 pF in the
+inputs of its 1,901 buf_16 alone. The flow's power estimate puts the clock group at
+18.2 mW against 31.6 mW.
+
+The report of ``make clock-report`` fails the database above these limits,
+taken at the slow corner on sign-off's extraction.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 16 34
+
+   * - figure
+     - limit
+     - over
+   * - ``core_clk`` skew within a lane
+     - 0.30 ns
+     - the lane's registers
+   * - ``core_clk`` skew
+     - 0.50 ns
+     - every register on ``core_clk``
+   * - ``core_clk`` insertion delay
+     - 3.0 ns
+     - from the edge at the port
+   * - ``pix_clk`` and ``head_clk`` skew
+     - 0.30 ns
+     - the clock's registers
+   * - SRAM lead against the lane's earliest register
+     - at least 0.05 ns
+     - every SRAM
+   * - SRAM lead against the lane's latest register
+     - at most 1.0 ns
+     - every SRAM
+
+The lead window follows from the planned 0.5 ns less or plus a lane's skew
+of up to 0.3 ns and the 60 ps padding step, with about 0.1 ns to spare at
+either end.
 
 Pad ring
 --------

@@ -74,9 +74,14 @@ export HOLD_SLACK_MARGIN  = 0.08
 # stock arguments, so clustering and buffer distance are given here as flags.
 # The tree's wide-spacing rule is left off: its root nets in the drop FIFO's
 # sixteen gated branches crowded the east channel past what the incremental
-# global route after antenna repair could resolve (GRT-0232).
+# global route after antenna repair could resolve (GRT-0232). Without a
+# buffer list the tree builder takes sg13g2_buf_16 everywhere. Dummy loads
+# are left out, since cts_balance.tcl pads the early branches.
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 \
-                  -sink_clustering_max_diameter 60 -distance_between_buffers 100 \
+                  -sink_clustering_max_diameter 60 -distance_between_buffers 200 \
+                  -buf_list "sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8" \
+                  -root_buf sg13g2_buf_16 -tree_buf sg13g2_buf_8 \
+                  -sink_clustering_buffer sg13g2_buf_4 -dont_use_dummy_load \
                   -repair_clock_nets -apply_ndr none
 export PRE_CTS_TCL  = $(FLOW_SCRIPTS)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts.tcl

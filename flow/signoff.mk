@@ -103,7 +103,7 @@ signoff:
 	status=0; \
 	$(MAKE) --no-print-directory -j 2 -k signoff-run bound-db-image || status=1; \
 	$(MAKE) --no-print-directory -k scan-sim four-state current-density pad-current \
-	  utilization floorplan-final clock-report || status=1; \
+	  utilization floorplan-final clock-report clock-image || status=1; \
 	$(MAKE) --no-print-directory bound-signoff || status=1; \
 	$(MAKE) --no-print-directory bound-checks || status=1; \
 	$(MAKE) --no-print-directory -k views pads-check reports || status=1; \

@@ -62,6 +62,7 @@ CHECKS_BOUND_SIGNOFF ?= build/signoff/woodchuck_eco
 CHECKS_BOUND_DESIGN  ?= build/bound/src/design.json
 
 bound-checks:
+	status=0; \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k \
 	  CHECKS_DIR=$(CHECKS_DIR)/bound \
 	  CHECKS_FINAL=$(CHECKS_BOUND_RESULTS) \
@@ -72,7 +73,12 @@ bound-checks:
 	  CHECKS_UTILIZATION_ODB=$(CHECKS_BOUND_RESULTS)/6_final.odb \
 	  CHECKS_UTILIZATION_REFERENCE=$(CHECKS_FINAL)/6_final.odb \
 	  CHECKS_FROZEN_ODB=$(CHECKS_FINAL)/6_final.odb \
-	  scan-sim four-state current-density pad-current utilization floorplan-final
+	  scan-sim four-state current-density pad-current utilization floorplan-final || status=1; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
+	  CLOCK_DB=$(CHECKS_BOUND_RESULTS)/6_final.odb \
+	  CLOCK_SPEF_DIR=$(CHECKS_BOUND_SIGNOFF)/parasitics \
+	  CLOCK_REPORT=$(CHECKS_DIR)/bound/clock_tree.rpt clock-report || status=1; \
+	exit $$status
 
 # Failing cases
 # Each must fail, and for its own reason, or the target fails.

@@ -14,3 +14,8 @@ clock-report:
 	CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF_SLOW=$(CLOCK_SPEF_SLOW) CLOCK_SPEF_TYP=$(CLOCK_SPEF_TYP) \
 	  CLOCK_SPEF_FAST=$(CLOCK_SPEF_FAST) CLOCK_REPORT=$(CLOCK_REPORT) \
 	  $(CLOCK_OPENROAD) -exit -no_init scripts/clock_tree_report.tcl
+
+.PHONY: clock-image
+
+clock-image:
+	CLOCK_IMAGE_DB=$(CLOCK_DB) QT_QPA_PLATFORM=offscreen $(CLOCK_OPENROAD) -exit -no_init scripts/clock_image.tcl

@@ -1,9 +1,14 @@
-# Clock tree insertion delay, skew and SRAM clock lead of the final database
+# Clock tree insertion delay, skew and SRAM clock lead of the final database,
+# against the limits of the specification's clock tree plan
 
 # Inputs
 # CLOCK_DB, CLOCK_SDC, CLOCK_SPEF_SLOW, CLOCK_SPEF_TYP, CLOCK_SPEF_FAST and
-# CLOCK_REPORT replace the defaults. A missing input, an unreadable SPEF or a
-# clock without sinks ends in a non-zero exit.
+# CLOCK_REPORT replace the defaults. CLOCK_PARASITICS=placement times a
+# database of the tree stage on the flow's placement estimates
+# (flow/scripts/layer_rc.tcl) in place of the SPEF files, and
+# CLOCK_PARASITICS=global_route one of global route on its routing guides. A missing input, an
+# unreadable SPEF, a clock without sinks or a figure over its limit ends in a
+# non-zero exit.
 set results build/flow/results/ihp-sg13g2/woodchuck/repair
 set parasitics build/signoff/woodchuck/parasitics
 proc input {name default} {
@@ -20,6 +25,21 @@ set names [dict create \
   typ {stdcell typ_1p20V_25C io typ_1p2V_3p3V_25C sram typ_1p20V_25C} \
   fast {stdcell fast_1p32V_m40C io fast_1p32V_3p6V_m40C sram fast_1p32V_m55C}]
 set macros {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
+
+# Limits of the plan (specification, Clock trees), in ns. Skew and insertion
+# are judged at the slow corner, where they are largest, and reported at the
+# others. The SRAM lead is the lane's register arrival less the A_CLK
+# arrival: against the lane's earliest register it must be at least
+# sram_lead_min, against its latest at most sram_lead_max.
+set limits [dict create \
+  core_lane_skew 0.30 core_skew 0.50 core_insertion 3.0 \
+  pix_skew 0.30 head_skew 0.30 sram_lead_min 0.05 sram_lead_max 1.00]
+set limit_corner slow
+set parasitics_mode [input CLOCK_PARASITICS spef]
+if {$parasitics_mode ni {spef placement global_route}} {
+  puts "clock_tree_report: CLOCK_PARASITICS must be spef, placement or global_route, not $parasitics_mode"
+  exit 1
+}
 
 set inputs [dict create]
 dict for {corner suffix} $names {
@@ -39,7 +59,11 @@ foreach file [list $db_file $sdc_file] {
   }
 }
 dict for {corner files} $inputs {
-  foreach file [concat [dict get $files libraries] [dict get $files spef]] {
+  set files_needed [dict get $files libraries]
+  if {$parasitics_mode eq "spef"} {
+    lappend files_needed [dict get $files spef]
+  }
+  foreach file $files_needed {
     if {![file isfile $file]} {
       lappend missing $file
     }
@@ -71,6 +95,35 @@ if {![info exists ::env(CLOCK_CORNER)]} {
     close $file
     file delete $table
   }
+  # Every limit of the plan must have been judged, and each line parsed.
+  set judged [dict create]
+  set failed {}
+  foreach line [split $text "\n"] {
+    if {![string match "LIMIT *" $line]} {
+      continue
+    }
+    if {![regexp {^LIMIT (\S+) +(\S+) +(-?[0-9.]+) +(-?[0-9.]+) +(PASS|FAIL)$} $line -> name scope value limit verdict]} {
+      puts "clock_tree_report: unparsed limit line: $line"
+      exit 1
+    }
+    dict set judged $name 1
+    if {$verdict eq "FAIL"} {
+      lappend failed "$name $scope $value (limit $limit)"
+    }
+  }
+  foreach name [dict keys $limits] {
+    if {![dict exists $judged $name]} {
+      lappend failed "$name was not judged"
+    }
+  }
+  if {[llength $failed]} {
+    append text "\nFAIL: [llength $failed] figures over the plan's limits\n"
+    foreach item $failed {
+      append text "  $item\n"
+    }
+  } else {
+    append text "\nPASS: every figure within the plan's limits\n"
+  }
   set file [open $report_file w]
   puts -nonewline $file $text
   close $file
@@ -78,7 +131,7 @@ if {![info exists ::env(CLOCK_CORNER)]} {
     puts $line
   }
   puts "clock_tree_report: written to $report_file"
-  exit 0
+  exit [expr {[llength $failed] ? 1 : 0}]
 }
 
 # Design of one corner
@@ -90,7 +143,28 @@ foreach library [dict get $inputs $corner libraries] {
 read_db $db_file
 set ::clock_tree_built 1
 read_sdc $sdc_file
-if {[catch {read_spef $spef} message]} {
+if {$parasitics_mode ne "spef"} {
+  # The flow's estimate (flow/scripts/layer_rc.tcl). One corner loaded alone
+  # has the default scene's name, so its figures are set again here with the
+  # corner's capacitance scale.
+  # layer_rc.tcl loops over the scenes in a variable named corner.
+  set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
+  set this_corner $corner
+  source [file dirname [info script]]/../flow/scripts/layer_rc.tcl
+  set corner $this_corner
+  foreach scene [sta::scenes] {
+    dict for {layer capacitance} $layer_capacitance {
+      set_layer_rc -corner $scene -layer $layer -resistance $layer_resistance \
+        -capacitance [expr {$capacitance * $scale}]
+    }
+    set_wire_rc -corner $scene -signal -resistance $layer_resistance \
+      -capacitance [expr {$wire_capacitance * $scale}]
+    set_wire_rc -corner $scene -clock -resistance $layer_resistance \
+      -capacitance [expr {$wire_capacitance * $scale}]
+  }
+  estimate_parasitics [dict get {placement -placement global_route -global_routing} $parasitics_mode]
+  set spef "[string map {_ { }} $parasitics_mode] estimate"
+} elseif {[catch {read_spef $spef} message]} {
   puts "clock_tree_report: $spef can't be read: $message"
   exit 1
 }
@@ -179,7 +253,7 @@ dict for {name entries} $sinks {
     }
   }
 }
-if {[llength $bare]} {
+if {$parasitics_mode eq "spef" && [llength $bare]} {
   puts "clock_tree_report: [llength $bare] clock sinks without parasitics in $spef, such as [lrange $bare 0 2]"
   exit 1
 }
@@ -278,7 +352,8 @@ foreach entry [dict get $sinks core_clk] {
     lappend rows [list [get_full_name $pin] $lane $time [expr {$early - $time}] [expr {$late - $time}]]
   }
 }
-foreach row [lsort -index 0 $rows] {
+set sram_rows [lsort -index 0 $rows]
+foreach row $sram_rows {
   append text [format "%-46s %-6s %8.3f %11.3f %11.3f\n" {*}$row]
 }
 if {[llength $rows] != 12} {
@@ -310,6 +385,62 @@ foreach row [lrange [lsort -real -decreasing -index 4 $rows] 0 4] {
   append text [format "%-46s %6d %8.3f %8.3f %8.3f\n" {*}$row]
 }
 append text "[llength $rows] gated branches, the five with the largest skew to the free tree shown\n"
+
+# Limits of the plan, at its corner
+# Skews are over registers and clock gates alone: the SRAM clocks lead on
+# purpose and are judged by their lead.
+proc register_times {entries group} {
+  set times {}
+  foreach entry $entries {
+    lassign $entry pin kind lane time
+    if {$kind eq "register" && ($group eq "all" || $lane eq $group)} {
+      lappend times $time
+    }
+  }
+  return $times
+}
+proc judge {name scope value kind} {
+  global limits
+  set limit [dict get $limits $name]
+  if {$kind eq "max"} {
+    set verdict [expr {$value <= $limit ? "PASS" : "FAIL"}]
+  } else {
+    set verdict [expr {$value >= $limit ? "PASS" : "FAIL"}]
+  }
+  return [format "LIMIT %-15s %-9s %7.3f %7.3f %s\n" $name $scope $value $limit $verdict]
+}
+if {$corner eq $limit_corner} {
+  append text "\nLimits of the plan at the $corner corner (name, scope, figure, limit)\n"
+  foreach clock {core_clk pix_clk head_clk} {
+    if {![dict exists $sinks $clock]} {
+      puts "clock_tree_report: $clock has no sinks at the $corner corner"
+      exit 1
+    }
+  }
+  set core [dict get $sinks core_clk]
+  lassign [span [register_times $core all]] low high
+  append text [judge core_skew core_clk [expr {$high - $low}] max]
+  append text [judge core_insertion core_clk $high max]
+  foreach lane {lane0 lane1 lane2 lane3} {
+    set times [register_times $core $lane]
+    if {[llength $times] == 0} {
+      puts "clock_tree_report: core_clk reaches no register of $lane"
+      exit 1
+    }
+    lassign [span $times] low high
+    append text [judge core_lane_skew $lane [expr {$high - $low}] max]
+  }
+  foreach {clock name} {pix_clk pix_skew head_clk head_skew} {
+    lassign [span [register_times [dict get $sinks $clock] all]] low high
+    append text [judge $name $clock [expr {$high - $low}] max]
+  }
+  foreach row $sram_rows {
+    lassign $row pin lane time lead_early lead_late
+    set sram [regsub {/A_CLK$} $pin ""]
+    append text [judge sram_lead_min $sram $lead_early min]
+    append text [judge sram_lead_max $sram $lead_late max]
+  }
+}
 
 set file [open $::env(CLOCK_TABLE) w]
 puts -nonewline $file $text

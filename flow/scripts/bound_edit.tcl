@@ -455,9 +455,13 @@ proc clocks_register {net} {
   }
   return 0
 }
+# A balance buffer (sg13g2_buf_2) drives one load, and a leaf buffer on its
+# net would slow the branch that it pads.
 proc quiet_parents {parents} {
   dict for {name entry} $parents {
-    if {[clocks_register [lindex $entry 0]]} {
+    set driver [driver_of [lindex $entry 0]]
+    if {[clocks_register [lindex $entry 0]] ||
+        ($driver ne "NULL" && [master_of [$driver getInst]] eq "sg13g2_buf_2")} {
       set parents [dict remove $parents $name]
     }
   }

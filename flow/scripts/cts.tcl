@@ -1,4 +1,4 @@
-# After the clock tree: SRAM and forwarded clocks, then timing repair
+# After the clock tree: balance, SRAM and forwarded clocks, then timing repair
 
 set block [ord::get_db_block]
 
@@ -17,173 +17,18 @@ proc arrival {iterm} {
   return [get_property [pin_of $iterm] arrival_max_rise]
 }
 
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-proc load_count {net} {
-  return [expr {[llength [$net getITerms]] - 1}]
-}
-
-proc center_of {iterm} {
-  set box [$iterm getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-# Buffered nets of a tree, from its root net down to the registers and clock gates
-proc tree_nets {root} {
-  set nets [list $root]
-  set queue [list $root]
-  while {[llength $queue] > 0} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-        set out [[$inst findITerm X] getNet]
-        if {$out != "NULL"} {
-          lappend nets $out
-          lappend queue $out
-        }
-      }
-    }
-  }
-  return $nets
-}
-
-proc pad_net {port} {
-  set bterm [[ord::get_db_block] findBTerm $port]
-  foreach iterm [[$bterm getNet] getITerms] {
-    set inst [$iterm getInst]
-    if {[string match PAD* [[$inst getMaster] getType]]} {
-      return [[$inst findITerm p2c] getNet]
-    }
-  }
-  utl::error FLW 951 "Port $port has no input pad."
-}
-
-# Registers that a net reaches through at most a few gates
-proc registers_on {net} {
-  set found {}
-  set visited [dict create]
-  set level [list $net]
-  for {set depth 0} {$depth < 4 && [llength $level] > 0} {incr depth} {
-    set next {}
-    foreach net $level {
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          continue
-        }
-        set inst [$iterm getInst]
-        if {[dict exists $visited [$inst getName]]} {
-          continue
-        }
-        dict set visited [$inst getName] 1
-        set master [[$inst getMaster] getName]
-        if {[string match sg13g2_sdfrbpq_* $master]} {
-          if {[[$iterm getMTerm] getName] == "D"} {
-            lappend found $inst
-          }
-        } elseif {[[$inst getMaster] getType] == "CORE"} {
-          foreach output [$inst getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] != "NULL"} {
-              lappend next [$output getNet]
-            }
-          }
-        }
-      }
-    }
-    if {[llength $found] > 0} {
-      break
-    }
-    set level $next
-  }
-  return $found
-}
-
-# SRAM clocks
-# Each SRAM is clocked from the point of the core_clk tree that leads its read
-# data registers by about 0.5 ns, through a buffer of its own beside the pin.
-# The early clock leaves time for the 6.5 ns E read and covers most of the SRAM
-# input hold of up to 1.05 ns at the slow corner.
-set sram_lead 0.5
-set sram_buffer_delay 0.2
-set sram_buffer [[ord::get_db] findMaster sg13g2_buf_4]
-set core_tree [tree_nets [pad_net core_clk]]
-
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] != "BLOCK"} {
-    continue
-  }
-  set registers {}
-  foreach iterm [$inst getITerms] {
-    if {[string match A_DOUT* [[$iterm getMTerm] getName]] && [$iterm getNet] != "NULL"} {
-      lappend registers {*}[registers_on [$iterm getNet]]
-    }
-  }
-  if {[llength $registers] == 0} {
-    utl::error FLW 952 "[$inst getName] has no read data registers."
-  }
-  set sum 0.0
-  foreach register [lsort -unique $registers] {
-    set sum [expr {$sum + [arrival [$register findITerm CLK]]}]
-  }
-  set register_arrival [expr {$sum / [llength [lsort -unique $registers]]}]
-  set target [expr {$register_arrival - $sram_lead - $sram_buffer_delay}]
-
-  # Nearest tree net whose arrival lies within 0.15 ns of the target
-  set clock_pin [$inst findITerm A_CLK]
-  lassign [center_of $clock_pin] pin_x pin_y
-  set best NULL
-  set best_cost 0
-  foreach net $core_tree {
-    set driver [driver_of $net]
-    if {$driver == "NULL" || [load_count $net] >= 8} {
-      continue
-    }
-    lassign [center_of $driver] x y
-    set distance [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
-    set cost [expr {abs([arrival $driver] - $target) / 0.15 + $distance / 500.0}]
-    if {$best == "NULL" || $cost < $best_cost} {
-      set best $net
-      set best_cost $cost
-    }
-  }
-  if {$best == "NULL"} {
-    utl::error FLW 953 "No core_clk tree net can take the clock of [$inst getName]."
-  }
-
-  set name "[$inst getName]_clock"
-  set buffer [odb::dbInst_create $block $sram_buffer ${name}_buffer]
-  set net [odb::dbNet_create $block $name]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $best
-  [$buffer findITerm X] connect $net
-  $clock_pin connect $net
-  # Beside the pin edge, outside the macro
-  set box [$inst getBBox]
-  if {$pin_y > ([$box yMin] + [$box yMax]) / 2} {
-    $buffer setLocation $pin_x [$box yMax]
-  } else {
-    $buffer setLocation $pin_x [expr {[$box yMin] - [[$buffer getMaster] getHeight]}]
-  }
-  $buffer setPlacementStatus PLACED
-  utl::info FLW 954 [format "%s clocked from %s (%.2f ns), registers at %.2f ns." \
-    [$inst getName] [$best getName] [arrival [driver_of $best]] $register_arrival]
-}
-global_connect
+# Clock tree balance
+source $::env(FLOW_SCRIPTS)/cts_balance.tcl
+cb_balance core_clk [cb_pad_net core_clk] 1
+cb_balance pix_clk [cb_mux_net pix_clk] 0
 
 # Forwarded clock
 # drop_clk is head_clk inverted, and the head driver samples drop_d against it,
 # so the inverter hangs on a leaf net of the output registers, at their depth.
+proc load_count {net} {
+  return [expr {[llength [$net getITerms]] - 1}]
+}
+
 proc pad_of_port {port} {
   foreach iterm [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] {
     if {[string match PAD* [[[$iterm getInst] getMaster] getType]]} {
@@ -194,12 +39,12 @@ proc pad_of_port {port} {
 }
 
 proc output_register {port} {
-  set driver [driver_of [[[pad_of_port $port] findITerm c2p] getNet]]
+  set driver [cb_driver [[[pad_of_port $port] findITerm c2p] getNet]]
   while {1} {
     set inst [$driver getInst]
     switch -glob -- [[$inst getMaster] getName] {
-      sg13g2_buf_* { set driver [driver_of [[$inst findITerm A] getNet]] }
-      sg13g2_mux2_* { set driver [driver_of [[$inst findITerm A0] getNet]] }
+      sg13g2_buf_* { set driver [cb_driver [[$inst findITerm A] getNet]] }
+      sg13g2_mux2_* { set driver [cb_driver [[$inst findITerm A0] getNet]] }
       sg13g2_sdfrbpq_* { return $inst }
       default { utl::error FLW 956 "$port is not driven by an output register." }
     }
@@ -216,7 +61,7 @@ foreach port $outputs {
 }
 set leaf_nets [lsort -unique $leaf_nets]
 
-set inverter [[driver_of [[[pad_of_port drop_clk] findITerm c2p] getNet]] getInst]
+set inverter [[cb_driver [[[pad_of_port drop_clk] findITerm c2p] getNet]] getInst]
 set inverter_input [$inverter findITerm A]
 if {[lsearch -exact $leaf_nets [$inverter_input getNet]] < 0} {
   set leaf [lindex $leaf_nets 0]
@@ -228,7 +73,7 @@ if {[lsearch -exact $leaf_nets [$inverter_input getNet]] < 0} {
 
   # A full leaf gets a sibling buffer on the same parent net.
   if {[load_count $leaf] >= 8} {
-    set leaf_buffer [[driver_of $leaf] getInst]
+    set leaf_buffer [[cb_driver $leaf] getInst]
     set sibling [odb::dbInst_create $block [$leaf_buffer getMaster] "[$inverter getName]_leaf"]
     set leaf [odb::dbNet_create $block "[$inverter getName]_clock"]
     $leaf setSigType CLOCK

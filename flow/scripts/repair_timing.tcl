@@ -67,8 +67,13 @@ if {$mode eq "func"} {
 set_false_path -to [get_ports {drop_d[*] drop_valid}]
 
 # Margins of the repair
+# This stage's estimate, on parasitics from its own routes, gave sign-off's
+# hold to the picosecond (run r10), so its hold margin only covers the
+# reroute of the last round's own cells, and sign-off adds 50 ps of
+# uncertainty on top. At 0.10 ns most of the stage's cells were hold buffers
+# for the margin alone (run r15).
 set repair_setup_margin 0.15
-set repair_hold_margin  0.10
+set repair_hold_margin  0.05
 # Least margin of slew and capacitance in the repair of repair_detour.tcl. With
 # 15% a trial's first round left three nets that were over by 3% and whose
 # wire did not detour (lane 1's error_write among them) as they were: the

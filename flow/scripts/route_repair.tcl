@@ -36,3 +36,21 @@ global_route -end_incremental -allow_congestion \
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
+
+# Clock balance on global routes
+# Global routing moves clock arrivals by up to 0.4 ns from the placement
+# estimate that the tree stage balanced on (run r22, trial t12), so the early
+# branches and SRAM clocks are padded again on the global routes.
+source $::env(FLOW_SCRIPTS)/cts_balance.tcl
+set ::cb_prefix clkbal_route_
+set reroute {
+  detailed_placement
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_clock_balance.rpt
+  estimate_parasitics -global_routing
+}
+estimate_parasitics -global_routing
+cb_pad_all core_clk [cb_pad_net core_clk] [cb_sram_inputs] {global_route -start_incremental} $reroute
+cb_pad_all pix_clk [cb_mux_net pix_clk] {} {global_route -start_incremental} $reroute
+report_worst_slack -max
+report_worst_slack -min
