@@ -40,7 +40,10 @@ report_worst_slack -min
 # Clock balance on global routes
 # Global routing moves clock arrivals by up to 0.4 ns from the placement
 # estimate that the tree stage balanced on (run r22, trial t12), so the early
-# branches and SRAM clocks are padded again on the global routes.
+# branches and SRAM clocks are padded again on the global routes. pix_clk is
+# left as the tree stage balanced it (0.13 ns of skew on the global routes in
+# trial t12), since a buffer above the capture registers now would eat the
+# pixel inputs' shift hold, which the repair stage leaves alone.
 source $::env(FLOW_SCRIPTS)/cts_balance.tcl
 set ::cb_prefix clkbal_route_
 set reroute {
@@ -51,6 +54,5 @@ set reroute {
 }
 estimate_parasitics -global_routing
 cb_pad_all core_clk [cb_pad_net core_clk] [cb_sram_inputs] {global_route -start_incremental} $reroute
-cb_pad_all pix_clk [cb_mux_net pix_clk] {} {global_route -start_incremental} $reroute
 report_worst_slack -max
 report_worst_slack -min
