@@ -240,3 +240,94 @@ alone), and again in the release run r20, which rebuilt the same database
      - A page abort and a page start leave ERROR_BOUND unchanged, and only
        ``rst_n`` returns it to 511.
      - bench ``bound_abort``
+
+Clock trees
+-----------
+
+The clock tree plan (Woodchuck specification, Clock trees) was read with its
+scripts, the constraints and the clock tree report, against the requirements,
+by working cases through the three modes and corners, with cell figures from
+the kit's Liberty tables and trial figures from run r22. The readings of the
+forwarded ``drop_clk`` (about 1.1 ns of setup and 2.5 ns of hold at slow at
+the head driver), the lockup latches (any offset between trees below 20 ns is
+safe at the 40 ns shift clock) and the pixel input setup (3.5 to 4.0 ns of
+slack at slow) found no failing case. The release run named in the last
+column is run r23.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - C1
+     - The padding on global routes looked for the pixel clock's test mux
+       among the loads of the ``pix_clk`` pad's net, where the tree stage
+       had already put four delay cells. Trials t15 to t17 stopped in global
+       routing with ``FLW-0974``.
+     - high
+     - The search follows the delay cells to the mux.
+     - global routing of trial t18 and of run r23
+   * - C2
+     - The 3.0 ns ``core_clk`` insertion limit is out of reach. The gate
+       feed clocks the latest gate at 1.62 to 1.70 ns, the latest register
+       is at 2.63 to 2.80 ns on placement estimates, and global routing
+       moves it 0.65 to 0.69 ns later (3.28 to 3.34 ns in trials t15 to
+       t17). Padding only raises the early branches, sizing up the slow
+       stages gained 6 ps (trial t18), and the clock gates and ``buf_16``
+       cannot be sized up.
+     - high
+     - None in this release. The limit stands, and the figure is a listed
+       miss. Clock routing layers that keep the trunk, hub and feed nets off
+       detours, or clock gates of a stronger drive, are the next steps.
+     - ``make clock-report`` on the final database of run r23
+   * - C3
+     - Padding ``pix_clk`` on global routes puts ``buf_2`` above the pixel
+       capture registers after their shift-mode hold was repaired, and the
+       repair on the routed database leaves input ports alone. Two such
+       buffers (about 0.07 ns each at fast) and the 0.10 ns that run r13
+       lost from estimate to extraction leave ``pix_d`` at about -0.04 ns.
+     - high
+     - ``pix_clk`` is balanced at the tree stage alone. Its skew on global
+       routes without padding was 0.13 ns (trial t12).
+     - sign-off hold in ``shift`` and ``capture`` at fast in run r23
+   * - C4
+     - The SRAM lead is judged at slow, but it is 0.15 to 0.25 ns smaller
+       at fast, because the SRAM clocks run through long feed wires and the
+       register clocks mostly through cells. On the global routes of trial
+       t12 lane 2's E led by 0.102 ns at slow and trailed by 0.110 ns at
+       fast, so its ``A_DIN`` hold of 0.37 to 0.42 ns at fast falls on the
+       delay cells alone.
+     - medium
+     - None in this release. The report gives the lead at every corner,
+       and the hold repair covers the SRAM inputs with delay cells.
+     - sign-off hold at fast on the SRAM inputs in run r23
+   * - C5
+     - The repair on the routed database moves a clock gate that lies more
+       than 100 um from its root buffer, and adds a ``buf_16`` to a slow
+       leaf, after the last padding. A gate moved 300 um makes its branch
+       about 0.26 ns earlier at slow.
+     - medium
+     - None in this release. The final clock tree report shows the result.
+     - ``make clock-report`` on the final database of run r23
+   * - C6
+     - The error-bound change's new leaf buffers hang on parent nets of the
+       ungated leaves. A padded leaf's parent is driven by a ``buf_2``, and
+       a new leaf there slows the padded branch. Where the first level
+       lacks room, the climb to the next level can copy a ``buf_2`` as the
+       new leaf's cell.
+     - low
+     - Parent nets driven by a ``buf_2`` are skipped. The climb case is
+       left open.
+     - the change's clock tree report (``make bound-checks``) in run r23
+   * - C7
+     - The lead window takes the 60 ps threshold as the padding step, but
+       one ``buf_2`` is 0.13 to 0.16 ns at slow, so an SRAM clock can end
+       up to 0.56 ns before the target and the lead against a lane's
+       earliest register can fall to 0.04 ns.
+     - low
+     - None in this release. The window stands, and the report judges it.
+     - ``make clock-report`` on the final database of run r23

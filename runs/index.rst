@@ -224,3 +224,13 @@ over the core.
      - 0
      - 0.731 (58%)
      - `r21 <r21_tree_baseline.rst>`_
+   * - r22
+     - global route of clock tree trials (t0 to t18), judged by the clock
+       tree report and tree cell counts; timing not judged
+     - not judged
+     - not judged
+     - not judged
+     - 0 (t18)
+     - not run
+     - 0.671 at the tree stage (t18)
+     - `r22 <r22_clock_tree_trials.rst>`_
