@@ -202,9 +202,11 @@ repair_timing_helper -hold
 
 # Pixel inputs, with more margin
 # Their shift hold lost 0.10 ns from this estimate to sign-off's extraction
-# in run r13 (pix_d[13] at -0.021 ns, fast), and the repair on the routed
-# database leaves input ports alone. So the paths from pix_d alone are
-# repaired again to 0.2 ns, with every other path held out for the moment.
+# in run r13 (pix_d[13] at -0.021 ns, fast), and 0.20 ns in run r23 with the
+# balanced tree (pix_d[15] at +0.003 ns, slow, and -0.009 ns after the
+# error-bound change), and the repair on the routed database leaves input
+# ports alone. So the paths from pix_d alone are repaired again to 0.3 ns,
+# with every other path held out for the moment.
 set other_inputs {}
 foreach port [all_inputs -no_clocks] {
   if {![string match "pix_d*" [get_full_name $port]]} {
@@ -213,7 +215,7 @@ foreach port [all_inputs -no_clocks] {
 }
 set_false_path -hold -from [all_registers]
 set_false_path -hold -from $other_inputs
-repair_timing -hold -hold_margin 0.2 -setup_margin $::env(SETUP_SLACK_MARGIN) \
+repair_timing -hold -hold_margin 0.3 -setup_margin $::env(SETUP_SLACK_MARGIN) \
   -repair_tns 100 -match_cell_footprint -verbose
 unset_path_exceptions -hold -from [all_registers]
 unset_path_exceptions -hold -from $other_inputs
