@@ -234,3 +234,15 @@ over the core.
      - not run
      - 0.671 at the tree stage (t18)
      - `r22 <r22_clock_tree_trials.rst>`_
+   * - r23
+     - first release run with the planned clock tree (9cff131): the frozen
+       chip meets the power and area goals (85.63 mW, 686,208 um2), sign-off
+       FAIL on the stale goal rows alone; the change misses hold by 9 ps on
+       ``pix_d[15]``
+     - +0.290
+     - 0
+     - +0.003 (frozen); -0.009 (ECO)
+     - 0
+     - 0
+     - 0.686
+     - `r23 <r23_release_attempt.rst>`_

@@ -22,14 +22,16 @@ it still fails that way), and every own check and the hand-off passed.
 The specification's limits now also hold a power goal (at most 86.0 mW)
 and a standard-cell area goal (at most 690,000 um2) for both
 configurations. Release 1.0 reads 93.97 and 94.76 mW, and 731,180 and
-754,386 um2 (run r20), so both goals stand in the pending list with those
-figures until a planned clock tree in place of the tool's default
-(`sg13g2_buf_16` cells alone) meets them. Run r21 rebuilt the frozen chip
-from Release 1.0's files with the same database and kept its clock tree
-report as the baseline of that work (runs/r21_tree_baseline.rst). No new
-tree has been built or run yet.
+754,386 um2 (run r20), most of the excess being a clock tree built of the
+tree builder's `sg13g2_buf_16` alone. The specification's "Clock trees"
+section now plans the trees (small buffers, the clock gates and SRAM clocks
+fed by a trunk of our own, early branches padded at the tree stage and on
+global routes), the base flow builds them, and `make clock-report` judges
+them against the plan's limits. Run r22 holds the trials that led there,
+and Release 1.1 (below) is the result: the frozen chip meets both goals, and
+every clock tree limit but the insertion delay.
 
-Closed: every target of the tables below, for both databases; the change's
+Closed in Release 1.0: every target of the tables below, for both databases; the change's
 function, bench runs, coverage and mutants; the hand-off views, pad list
 and bond diagram of both; both databases rebuilt from committed files by
 one command. Open: the routing `tool:` row at both, which the floorplan
@@ -76,7 +78,7 @@ square (6,451,600 um2, the outline goal), as in every run since r06.
 |---|---|---|
 | base route far from closure | routed database before the repair stage at +0.171 ns setup at slow with 19 slew or capacitance pins over (targets -0.3 ns and 20), against -1.415 ns and 120 in the baseline r11: estimates on this chip's fitted wire parasitics, the scan enable and test mode trees repaired at global route, the drop outputs out of the tree and global-route repairs; the repair stage changed 399 cells, most of them hold buffers for its own margin | r12 trials, r15, r16 |
 | supply feed | a strap from every core supply pad to its ring, the IR analysis fed there: 0.25% VDD and 0.22% VSS, pad straps at most 0.111 of their DC limit (west VDD pad, 24.5 mA) | r13, r15 |
-| clock trees | `make clock-report` at every corner: `core_clk` skew 1.40 ns over all sinks at slow, 0.68 to 1.17 ns within a lane, SRAM clocks 0.26 to 0.63 ns ahead of their lanes' latest registers at fast; a trial delaying the free tree saved no hold buffer, so the tree is left as built | r13, r15 |
+| clock trees | Release 1.0: `make clock-report` at every corner, `core_clk` skew 1.40 ns over all sinks at slow, 0.68 to 1.17 ns within a lane. Release 1.1: the planned tree (specification, Clock trees), 0.17 to 0.21 ns within a lane and 0.40 ns over all registers at slow; the report now fails the database above the plan's limits, and failed Release 1.0's tree (21 figures over, run r22) | r13, r15, r22, r23 |
 | names | the frozen chip's repair stage is `repair` (variant, scripts, target), the error-bound change is `bound` with `signoff/woodchuck_eco.toml` | r13 on |
 
 ## Error-bound change
@@ -106,6 +108,45 @@ clamps' cells heaped by the edit's placement, frozen nets and one register
 clock that the change's routing and clock taps pushed over their limits),
 and runs/r19_route.png the change's layout, which r20 drew again byte for
 byte.
+
+## Release 1.1
+
+Release 1.1 is the planned clock tree on the same RTL, outline, pads, macros
+and constraints. Its first release run, r23 (runs/r23_release_attempt.rst,
+`make signoff` in a clean clone of commit 9cff131), gave these figures for
+the frozen chip:
+
+| figure | Release 1.0 (run r20) | Release 1.1 (run r23) |
+|---|---|---|
+| setup at slow, functional | +0.168 ns | +0.290 ns |
+| hold, every mode and corner | +0.071 ns | +0.003 ns (`pix_d[15]`, shift and capture, slow) |
+| power at typical (goal at most 86.0 mW) | 93.97 mW | 85.63 mW |
+| standard-cell area (goal at most 690,000 um2) | 731,180 um2 | 686,208 um2 |
+| clock tree cells | 1,865 `clkbuf` (`buf_16`) and 308 dummy loads, 22.03 mW | 2,604 (601 `buf_16`, 570 `buf_8`, 410 `buf_4`, 1,025 `buf_2`), 55,967 um2, 14.09 mW |
+| `core_clk` skew within a lane, at slow (limit 0.30 ns) | 0.68 to 1.17 ns | 0.17 to 0.21 ns |
+| `core_clk` skew over all registers (limit 0.50 ns) | 1.40 ns | 0.40 ns |
+| `core_clk` insertion delay (limit 3.0 ns) | 3.375 ns | 3.497 ns (listed miss) |
+| `pix_clk`, `head_clk` skew (limit 0.30 ns) | 0.424, 0.210 ns | 0.126, 0.081 ns |
+| SRAM clock lead against the lane's earliest register (at least 0.05 ns) | -0.37 to +0.22 ns | 0.29 to 0.47 ns |
+| repair-stage cells | 399 | 79 |
+| DRC, LVS, equivalence | clean, proven | clean, proven |
+
+The frozen chip's sign-off read `SIGNOFF FAIL woodchuck: 26 passed; failed:
+goals; open: routing`, the goals item failing only because the pending list
+still held the two goals that the run met (removed since). The error-bound
+change's sign-off missed hold by 9 ps on the same `pix_d[15]` path, which
+the change's routing took over the edge. The pixel inputs' shift hold is
+repaired at the tree stage on placement estimates, and this run lost 0.20 ns
+of its margin from there to sign-off, so commit 89a660d repairs it to 0.3 ns
+in place of 0.2 ns. The change's own power and area goals stay in the
+pending list: it is built on the frozen chip's database and adds 2,230 cells
+on top.
+
+Open in Release 1.1: the `core_clk` insertion delay (3.497 ns against
+3.0 ns), which three trials did not bring down (run r22, design review row
+C2); the change's power and area goals; and the routing `tool:` row, as in
+Release 1.0. Release 1.0 is rebuilt with `git checkout 9945f4f && make
+signoff`.
 
 ## Release 1.0
 
@@ -154,7 +195,8 @@ around the SRAM rows), the flow's finish stage, the GDS with seal ring and
 fill, then `signoff run signoff/woodchuck.toml --record` and the project's
 own checks (scan shift simulation, four-state simulation, supply current
 density, pad strap current, utilization, the floorplan and scan check on the
-final database, and the clock tree report). Beside that sign-off, the
+final database, the clock tree report against the plan's limits and the
+picture of the clock nets). Beside that sign-off, the
 error-bound change is built on the same database (variant `bound`, `make
 bound-db`: the patched RTL's synthesis; its cones copied in, placed beside
 the error-line SRAMs, legalised with a site of padding each side and their
@@ -165,12 +207,20 @@ wires and by sizing only, a round with nothing to repair keeping its input;
 finish, GDS with seal ring and fill). Then `signoff run
 signoff/woodchuck_eco.toml --record` and the same own checks on the change
 (`make bound-checks`, which also holds outline, pads and macros to the
-frozen chip's). Last, `make views` writes the hand-off views of both databases,
+frozen chip's and runs the clock tree report on the change's database). Last, `make views` writes the hand-off views of both databases,
 `make pads-check` holds the pad list and bond diagram to each final
 database, and `make reports` writes excerpts of their timing and IR reports
 (integration notes, "Rebuilding the databases"). The chip is one flat level,
 so there is no hierarchy to time across: the sign-off timing is the flat
 timing.
+
+Clock tree work is judged before routing: `scripts/tree_trial.sh NAME [grt]
+CTS_ARGS=...` runs the tree stage (and global route) of the base flow on a
+copy of the placed database at four threads, with the clock tree report on
+the placement or global-route estimate and `scripts/tree_cells.tcl`'s count
+of tree cells, clock wire, delay cells, area and the flow's power estimate.
+`scripts/hold_cells.tcl` counts delay and hold cells by the pins their chains
+end on.
 
 The tools are those installed on the machine: the `signoff` command (the
 project's sign-off), OpenROAD-flow-scripts with OpenROAD and Yosys, Verilator,
