@@ -86,7 +86,8 @@ moved no clock gate and added two clock buffers for slew.
 Error-bound change
 ------------------
 
-The change's sign-off failed on hold: ``pix_d[15]`` to
+``SIGNOFF FAIL woodchuck_eco (not signed off): 26 passed; failed: slack;
+open: routing, goals``. The slack item failed on hold: ``pix_d[15]`` to
 ``u_core.u_pix_port.capture_data[15]_reg/D`` at -0.009 ns in the shift and
 capture modes at slow (1 of 12,538 endpoints). It is the frozen chip's
 thinnest path, and the change's routing took the rest of its 3 ps. The
@@ -94,3 +95,25 @@ pixel inputs' shift hold is repaired at the tree stage alone, on placement
 estimates, and this run lost 0.20 ns of its 0.2 ns margin from there to
 sign-off (run r13 lost 0.10 ns). Commit 89a660d raises that margin to
 0.3 ns, and the next release run rebuilds both databases with it.
+
+The change's goals stay open: 86.27 mW against at most 86.0, and
+709,300 um2 against at most 690,000. The change adds its cells and their
+clock leaves on top of the frozen chip (0.64 mW and 23,092 um2 here). Its
+setup is +0.291 ns at slow, and its own checks passed (scan shift
+simulation of 3,068 shifts, four-state simulation, current density at
+0.216, pad straps at 0.099, utilization 57.1%, floorplan check).
+
+Its clock tree report fails on the insertion delay (3.598 ns) and on the
+skew within lanes 2 and 3 (0.438 and 0.462 ns, limit 0.30)::
+
+    core_clk  lane2      928    3.107    3.545      3    2.775    2.803    0.438
+    core_clk  lane3      928    3.136    3.598      3    2.710    2.748    0.462
+
+Those lanes hold the change's new flops, whose leaf buffers hang on parent
+nets of the ungated leaves without any padding to match the branches that
+the tree stage balanced (design review, row C6). They arrive up to 0.25 ns
+after the lanes' frozen registers.
+
+Both hand-off view sets, the pad checks and the report excerpts
+(runs/r23_reports.txt) were written. ``make signoff`` ended with exit 2, on
+the two sign-offs and the two clock tree reports.

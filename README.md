@@ -134,19 +134,28 @@ the frozen chip:
 The frozen chip's sign-off read `SIGNOFF FAIL woodchuck: 26 passed; failed:
 goals; open: routing`, the goals item failing only because the pending list
 still held the two goals that the run met (removed since). The error-bound
-change's sign-off missed hold by 9 ps on the same `pix_d[15]` path, which
-the change's routing took over the edge. The pixel inputs' shift hold is
+change read `SIGNOFF FAIL woodchuck_eco: 26 passed; failed: slack; open:
+routing, goals`: hold missed by 9 ps on the same `pix_d[15]` path, which the
+change's routing took over the edge. The pixel inputs' shift hold is
 repaired at the tree stage on placement estimates, and this run lost 0.20 ns
 of its margin from there to sign-off, so commit 89a660d repairs it to 0.3 ns
-in place of 0.2 ns. The change's own power and area goals stay in the
-pending list: it is built on the frozen chip's database and adds 2,230 cells
-on top.
+in place of 0.2 ns. The change reads 86.27 mW and 709,300 um2 against its
+goals of 86.0 mW and 690,000 um2, since it adds its cells and their clock
+leaves on top of the frozen chip. Its clock tree report also fails the skew
+within lanes 2 and 3 (0.44 and 0.46 ns), where its new flops' clock leaves
+arrive up to 0.25 ns after the balanced branches (design review, row C6).
+Every own check of both databases and the hand-off passed.
+
+A second release run of commit 89a660d, which carries the 0.3 ns margin and
+the updated pending list, was started in a clean clone; its record is not
+in this commit.
 
 Open in Release 1.1: the `core_clk` insertion delay (3.497 ns against
 3.0 ns), which three trials did not bring down (run r22, design review row
-C2); the change's power and area goals; and the routing `tool:` row, as in
-Release 1.0. Release 1.0 is rebuilt with `git checkout 9945f4f && make
-signoff`.
+C2); the change's hold miss, until a release run with the new margin; the
+change's power and area goals and its lane skew; and the routing `tool:`
+row, as in Release 1.0. Release 1.0 is rebuilt with `git checkout 9945f4f
+&& make signoff`.
 
 ## Release 1.0
 
