@@ -246,3 +246,14 @@ over the core.
      - 0
      - 0.686
      - `r23 <r23_release_attempt.rst>`_
+   * - r24
+     - Release 1.1 run (89a660d): the frozen chip signed off OPEN on the
+       routing tool row alone with both goals met (85.46 mW, 684,520 um2);
+       the change still running when recorded
+     - +0.480
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 0.685
+     - `r24 <r24_release.rst>`_

@@ -112,24 +112,30 @@ byte.
 ## Release 1.1
 
 Release 1.1 is the planned clock tree on the same RTL, outline, pads, macros
-and constraints. Its first release run, r23 (runs/r23_release_attempt.rst,
-`make signoff` in a clean clone of commit 9cff131), gave these figures for
-the frozen chip:
+and constraints, at commit 89a660d. Its release run is r24
+(runs/r24_release.rst, `make signoff` in a clean clone), after a first run,
+r23 (runs/r23_release_attempt.rst, commit 9cff131), whose findings it
+carries. For the frozen chip:
 
-| figure | Release 1.0 (run r20) | Release 1.1 (run r23) |
-|---|---|---|
-| setup at slow, functional | +0.168 ns | +0.290 ns |
-| hold, every mode and corner | +0.071 ns | +0.003 ns (`pix_d[15]`, shift and capture, slow) |
-| power at typical (goal at most 86.0 mW) | 93.97 mW | 85.63 mW |
-| standard-cell area (goal at most 690,000 um2) | 731,180 um2 | 686,208 um2 |
-| clock tree cells | 1,865 `clkbuf` (`buf_16`) and 308 dummy loads, 22.03 mW | 2,604 (601 `buf_16`, 570 `buf_8`, 410 `buf_4`, 1,025 `buf_2`), 55,967 um2, 14.09 mW |
-| `core_clk` skew within a lane, at slow (limit 0.30 ns) | 0.68 to 1.17 ns | 0.17 to 0.21 ns |
-| `core_clk` skew over all registers (limit 0.50 ns) | 1.40 ns | 0.40 ns |
-| `core_clk` insertion delay (limit 3.0 ns) | 3.375 ns | 3.497 ns (listed miss) |
-| `pix_clk`, `head_clk` skew (limit 0.30 ns) | 0.424, 0.210 ns | 0.126, 0.081 ns |
-| SRAM clock lead against the lane's earliest register (at least 0.05 ns) | -0.37 to +0.22 ns | 0.29 to 0.47 ns |
-| repair-stage cells | 399 | 79 |
-| DRC, LVS, equivalence | clean, proven | clean, proven |
+| figure | Release 1.0 (run r20) | run r23 | Release 1.1 (run r24) |
+|---|---|---|---|
+| sign-off | OPEN, routing `tool:` row | FAIL on two stale goal rows | OPEN, routing `tool:` row |
+| setup at slow, functional | +0.168 ns | +0.290 ns | +0.480 ns |
+| hold, every mode and corner | +0.071 ns | +0.003 ns (`pix_d[15]`, shift and capture, slow) | +0.050 ns |
+| power at typical (goal at most 86.0 mW) | 93.97 mW | 85.63 mW | 85.46 mW |
+| standard-cell area (goal at most 690,000 um2) | 731,180 um2 | 686,208 um2 | 684,520 um2 |
+| clock tree cells | 1,865 `clkbuf` (`buf_16`) and 308 dummy loads, 22.03 mW | 2,604, 55,967 um2, 14.09 mW | 2,449 (599 `buf_16`, 571 `buf_8`, 409 `buf_4`, 870 `buf_2`), 54,479 um2, 13.93 mW |
+| `core_clk` skew within a lane, at slow (limit 0.30 ns) | 0.68 to 1.17 ns | 0.17 to 0.21 ns | 0.16 to 0.18 ns |
+| `core_clk` skew over all registers (limit 0.50 ns) | 1.40 ns | 0.40 ns | 0.26 ns |
+| `core_clk` insertion delay (limit 3.0 ns) | 3.375 ns | 3.497 ns | 3.262 ns (listed miss) |
+| `pix_clk`, `head_clk` skew (limit 0.30 ns) | 0.424, 0.210 ns | 0.126, 0.081 ns | 0.137, 0.070 ns |
+| SRAM clock lead against the lane's earliest register (at least 0.05 ns) | -0.37 to +0.22 ns | 0.29 to 0.47 ns | 0.36 to 0.46 ns |
+| repair-stage cells | 399 | 79 | not counted |
+| DRC, LVS, equivalence | clean, proven | clean, proven | clean, proven |
+
+Run r24's record was written while the error-bound change was still being
+built and signed off, so the change's Release 1.1 figures below are run
+r23's.
 
 The frozen chip's sign-off read `SIGNOFF FAIL woodchuck: 26 passed; failed:
 goals; open: routing`, the goals item failing only because the pending list
@@ -145,10 +151,6 @@ leaves on top of the frozen chip. Its clock tree report also fails the skew
 within lanes 2 and 3 (0.44 and 0.46 ns), where its new flops' clock leaves
 arrive up to 0.25 ns after the balanced branches (design review, row C6).
 Every own check of both databases and the hand-off passed.
-
-A second release run of commit 89a660d, which carries the 0.3 ns margin and
-the updated pending list, was started in a clean clone; its record is not
-in this commit.
 
 Open in Release 1.1: the `core_clk` insertion delay (3.497 ns against
 3.0 ns), which three trials did not bring down (run r22, design review row
