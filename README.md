@@ -133,14 +133,15 @@ carries. For the frozen chip:
 | repair-stage cells | 399 | 79 | not counted |
 | DRC, LVS, equivalence | clean, proven | clean, proven | clean, proven |
 
-Run r24's record was written while the error-bound change was still being
-built and signed off, so the change's Release 1.1 figures below are run
-r23's.
+Run r24's frozen chip reads `SIGNOFF OPEN woodchuck: 27 passed; open:
+routing`. Its record was written while the error-bound change was still
+being built and signed off, so the change's Release 1.1 figures are run
+r23's, as follows.
 
-The frozen chip's sign-off read `SIGNOFF FAIL woodchuck: 26 passed; failed:
-goals; open: routing`, the goals item failing only because the pending list
-still held the two goals that the run met (removed since). The error-bound
-change read `SIGNOFF FAIL woodchuck_eco: 26 passed; failed: slack; open:
+In run r23 the frozen chip's sign-off read `SIGNOFF FAIL woodchuck: 26
+passed; failed: goals; open: routing`, the goals item failing only because
+the pending list still held the two goals that the run met (removed since).
+The error-bound change read `SIGNOFF FAIL woodchuck_eco: 26 passed; failed: slack; open:
 routing, goals`: hold missed by 9 ps on the same `pix_d[15]` path, which the
 change's routing took over the edge. The pixel inputs' shift hold is
 repaired at the tree stage on placement estimates, and this run lost 0.20 ns
@@ -150,11 +151,11 @@ goals of 86.0 mW and 690,000 um2, since it adds its cells and their clock
 leaves on top of the frozen chip. Its clock tree report also fails the skew
 within lanes 2 and 3 (0.44 and 0.46 ns), where its new flops' clock leaves
 arrive up to 0.25 ns after the balanced branches (design review, row C6).
-Every own check of both databases and the hand-off passed.
+Every own check of both databases and the hand-off passed in run r23.
 
-Open in Release 1.1: the `core_clk` insertion delay (3.497 ns against
-3.0 ns), which three trials did not bring down (run r22, design review row
-C2); the change's hold miss, until a release run with the new margin; the
+Open in Release 1.1: the `core_clk` insertion delay (3.262 ns against
+3.0 ns in run r24), which three trials did not bring down (run r22, design review row
+C2); the change's sign-off with the new margin, not recorded here; the
 change's power and area goals and its lane skew; and the routing `tool:`
 row, as in Release 1.0. Release 1.0 is rebuilt with `git checkout 9945f4f
 && make signoff`.
