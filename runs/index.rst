@@ -249,7 +249,7 @@ over the core.
    * - r24
      - Release 1.1 run (89a660d): the frozen chip signed off OPEN on the
        routing tool row alone with both goals met (85.46 mW, 684,520 um2);
-       the change still running when recorded
+       the change OPEN on routing and its goals (86.07 mW, 707,550 um2)
      - +0.480
      - 0
      - +0.050

@@ -5,9 +5,7 @@ A clean clone of commit 89a660d ran ``make signoff`` at the pinned 8
 threads from 22:24. It differs from run r23's commit in the tree stage's
 hold margin on the pixel inputs (0.3 ns in place of 0.2 ns) and in the
 pending list, which no longer holds the frozen chip's goals. The frozen
-chip's sign-off ended at 00:15. This record was written while the
-error-bound change's database and sign-off were still running, so the
-change's figures are those of run r23.
+chip's sign-off ended at 00:15 and the error-bound change's at 01:09.
 
 Frozen chip
 -----------
@@ -95,7 +93,20 @@ but the insertion delay::
 
 The insertion delay is the listed miss of the design review's row C2.
 
-Not in this record: the change's database, sign-off and own checks, the
-hand-off views and the report excerpts of this run, and its pictures. Run
-r23's stand for the change (hold -0.009 ns on ``pix_d[15]``, which the new
-margin addresses, 86.27 mW, 709,300 um2, lanes 2 and 3 at 0.44 and 0.46 ns).
+Error-bound change
+------------------
+
+``SIGNOFF OPEN woodchuck_eco (not signed off): 27 passed; open: routing,
+goals``. The hold miss of run r23 is gone (+0.048 ns, setup +0.277 ns).
+The goals stay open with their pending rows: 86.07 mW against at most 86.0,
+and 707,550 um2 against at most 690,000, the change's cells added on top of
+the frozen chip::
+
+    figures: synth_cells=29083 cell_area_um2=7.0755e+05 wire_length_um=2.4657e+06
+    power_mw=86.071 setup_slack_ns=0.2767 hold_slack_ns=0.047589
+
+Not in this record, for want of time before the session's end: the
+change's own checks and clock tree report of this run, the hand-off views,
+the report excerpts and the pictures of this run (run r23's stand for them;
+its change failed the clock tree report on insertion and on lanes 2 and 3,
+0.44 and 0.46 ns).

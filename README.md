@@ -133,10 +133,11 @@ carries. For the frozen chip:
 | repair-stage cells | 399 | 79 | not counted |
 | DRC, LVS, equivalence | clean, proven | clean, proven | clean, proven |
 
-Run r24's frozen chip reads `SIGNOFF OPEN woodchuck: 27 passed; open:
-routing`. Its record was written while the error-bound change was still
-being built and signed off, so the change's Release 1.1 figures are run
-r23's, as follows.
+Run r24 reads `SIGNOFF OPEN woodchuck: 27 passed; open: routing` and
+`SIGNOFF OPEN woodchuck_eco: 27 passed; open: routing, goals`. The change
+has setup +0.277 ns and hold +0.048 ns, and misses its goals with 86.07 mW
+and 707,550 um2, since it adds its cells on top of the frozen chip. Its own
+checks in r24 were not recorded; run r23's follow.
 
 In run r23 the frozen chip's sign-off read `SIGNOFF FAIL woodchuck: 26
 passed; failed: goals; open: routing`, the goals item failing only because
@@ -155,8 +156,8 @@ Every own check of both databases and the hand-off passed in run r23.
 
 Open in Release 1.1: the `core_clk` insertion delay (3.262 ns against
 3.0 ns in run r24), which three trials did not bring down (run r22, design review row
-C2); the change's sign-off with the new margin, not recorded here; the
-change's power and area goals and its lane skew; and the routing `tool:`
+C2); the change's power and area goals (86.07 mW, 707,550 um2 in run r24)
+and its lane skew; and the routing `tool:`
 row, as in Release 1.0. Release 1.0 is rebuilt with `git checkout 9945f4f
 && make signoff`.
 
