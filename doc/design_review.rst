@@ -251,8 +251,10 @@ the kit's Liberty tables and trial figures from run r22. The readings of the
 forwarded ``drop_clk`` (about 1.1 ns of setup and 2.5 ns of hold at slow at
 the head driver), the lockup latches (any offset between trees below 20 ns is
 safe at the 40 ns shift clock) and the pixel input setup (3.5 to 4.0 ns of
-slack at slow) found no failing case. The release run named in the last
-column is run r23.
+slack at slow) found no failing case. Rows C1 to C7 name run r23, the
+first release run of the plan, in their last column where they have not
+been covered again since; row C8 came from a reading of run r24's clock
+paths, and the rows that it changed name run r26.
 
 .. list-table::
    :header-rows: 1
@@ -280,10 +282,13 @@ column is run r23.
        stages gained 6 ps (trial t18), and the clock gates and ``buf_16``
        cannot be sized up.
      - high
-     - None in this release. The limit stands, and the figure is a listed
-       miss. Clock routing layers that keep the trunk, hub and feed nets off
-       detours, or clock gates of a stronger drive, are the next steps.
-     - ``make clock-report`` on the final database of run r23
+     - Found in run r24's paths (row C8): the padding on global routes
+       stacks on the tree stage's and ratchets the target up. Taking the
+       tree stage's padding out first gave 2.927 ns on the global routes
+       (trials t22, t23, against 3.255 ns in trial t18), but not on every
+       placement (trial fp4: 3.68 ns), so it is not in this release, and
+       the figure stays a listed miss.
+     - ``make clock-report`` on the final databases of run r26
    * - C3
      - Padding ``pix_clk`` on global routes puts ``buf_2`` above the pixel
        capture registers after their shift-mode hold was repaired, and the
@@ -302,9 +307,13 @@ column is run r23.
        fast, so its ``A_DIN`` hold of 0.37 to 0.42 ns at fast falls on the
        delay cells alone.
      - medium
-     - None in this release. The report gives the lead at every corner,
-       and the hold repair covers the SRAM inputs with delay cells.
-     - sign-off hold at fast on the SRAM inputs in run r23
+     - The planned lead is 0.7 ns at slow in place of 0.5 ns, which leaves
+       about 0.4 ns at fast; the hold repair covers the rest of the SRAM
+       inputs with delay cells (812 on the global routes of trial t18 at
+       0.5 ns; 740 at 0.7 ns and 671 at 0.8 ns in trials t22 and t21, which
+       also took the tree stage's padding out). The lead is still judged at
+       slow alone.
+     - sign-off hold at fast on the SRAM inputs in run r26
    * - C5
      - The repair on the routed database moves a clock gate that lies more
        than 100 um from its root buffer, and adds a ``buf_16`` to a slow
@@ -320,14 +329,31 @@ column is run r23.
        lacks room, the climb to the next level can copy a ``buf_2`` as the
        new leaf's cell.
      - low
-     - Parent nets driven by a ``buf_2`` are skipped. The climb case is
-       left open.
-     - the change's clock tree report (``make bound-checks``) in run r23
+     - Parent nets driven by a ``buf_2`` are skipped. On run r24's change
+       the lanes' skews were 0.16 to 0.24 ns (clock tree report run by hand
+       on its final database). The climb case is left open.
+     - the change's clock tree report (``make bound-checks``) in run r26
    * - C7
      - The lead window takes the 60 ps threshold as the padding step, but
        one ``buf_2`` is 0.13 to 0.16 ns at slow, so an SRAM clock can end
        up to 0.56 ns before the target and the lead against a lane's
        earliest register can fall to 0.04 ns.
      - low
-     - None in this release. The window stands, and the report judges it.
-     - ``make clock-report`` on the final database of run r23
+     - With the planned lead of 0.7 ns, the window's early end has 0.35 ns
+       to spare against a lane skew of 0.3 ns; its late end allows the
+       padding step and 0.1 ns between the flow's estimate and the report.
+     - ``make clock-report`` on the final databases of run r26
+   * - C8
+     - Global routing slowed some branches that the tree stage had padded
+       more than the rest, so the padding on global routes, placed on top
+       of the tree stage's, took one of them as its target and padded the
+       others up to it. In run r24 every ``core_clk`` register was behind at
+       least two balance buffers, the latest of them behind 1.26 ns of
+       them, and the insertion delay was 3.26 ns.
+     - high
+     - Open. Taking the tree stage's balance buffers out before the padding
+       on global routes, and padding twice, met the limit on one placement
+       and missed it on another, where the report on the global routes and
+       the flow's own estimate parted by 0.7 ns (run r25, trials t19 to t23
+       and fp1 to fp5).
+     - run r25

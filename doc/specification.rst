@@ -278,6 +278,13 @@ cycle. The positions of a word that lie beyond ``W`` - 1 are written with
 arbitrary values and never read. The first row of a page ignores what E and D
 return.
 
+Every macro's byte masks are tied high and its BIST inputs low. The flow's
+tie repair gives each tied pin a tie cell of its own, 2,090 of them on the
+twelve macros in run r24 (15,380 um2); after it, the floorplan step lets one
+tie cell serve up to eight pins of one macro and one value that lie within
+50 um of each other along its pin edge, which left 332 tie cells on these
+pins in trial fp1.
+
 Clocks
 ------
 
@@ -362,18 +369,35 @@ branch whose registers all arrive more than 60 ps before the clock's latest
 register is padded with ``sg13g2_buf_2``, at its highest point
 (a buffer's input, a gate's clock pin, or a lone register's clock pin on an
 upper net), one buffer a round with a new estimate after each, until no such
-branch is left. Each SRAM clock is padded the same way until it arrives
-0.5 ns before the clock's latest register. This lead leaves time for the
-6.5 ns E read and covers most of the SRAM input hold of up to 1.05 ns at
-slow, while the SRAM outputs' hold at the registers they feed still holds
-at fast, since an SRAM's clock-to-output exceeds the lead there.
+branch is left. A round that sizes up stages and makes the latest
+register later, since a larger input loads its driver more, is undone.
+Each SRAM clock is padded the same way until it arrives 0.7 ns before the
+clock's latest register. This lead leaves time for the 6.5 ns E read and
+covers most of the SRAM input hold of up to 1.05 ns at slow and 0.36 to
+0.41 ns at fast, while the SRAM outputs' hold at the registers they feed
+still holds at fast, since an SRAM's clock-to-output (0.3 to 0.85 ns there)
+exceeds the lead there, which is smaller than at slow. A lead of 0.5 ns
+left 812 delay cells on the SRAM inputs on the global routes of trial t18;
+0.8 ns left 671 in trial t21 (with the tree stage's padding taken out on
+global routes), while the SRAM inputs' setup slack at slow
+was 2.47 ns or more in run r24.
 
 Global routing moves arrivals by up to 0.6 ns from the placement estimate
 that the tree stage balances on, mostly on long upper nets that take detours
 (run r22, trial t12: ``core_clk`` registers 2.51 to 2.73 ns on the placement
 estimate and 2.59 to 3.21 ns on the global routes, at slow). The third step
 is therefore run again after global routing, on its parasitics, with an
-incremental route after each round.
+incremental route after each round. It pads on top of the tree stage's
+padding, and this sets the insertion delay: a branch that the tree stage
+had padded and that global routing slowed becomes the target, and the rest
+are padded up to it (design review, row C8; in run r24 every ``core_clk``
+register was behind at least two balance buffers and the insertion delay
+was 3.26 ns). Taking the tree stage's ``buf_2`` out before padding on global
+routes brought the insertion delay to 2.93 ns in trials t22 and t23, but on
+another placement the clock tree report on the global routes read 3.68 ns
+where the flow's own estimate had about 3.0 ns, with lane 1's SRAMs
+clocked after their registers (trial fp4), and it is not in this release
+(run r25).
 
 The tree stage of trial t12 has 463 leaf ``buf_4``, 495 ``buf_8`` and 580
 ``buf_16`` from the tree builder and 537 ``buf_2`` for padding, 50,600 um2 in
@@ -414,9 +438,11 @@ taken at the slow corner on sign-off's extraction.
      - at most 1.0 ns
      - every SRAM
 
-The lead window follows from the planned 0.5 ns less or plus a lane's skew
-of up to 0.3 ns and the 60 ps padding step, with about 0.1 ns to spare at
-either end.
+The lead window follows from the planned 0.7 ns less a lane's skew of up
+to 0.3 ns at the early end, with 0.35 ns to spare, and at the late end from
+the planned lead plus a lane's skew over its SRAMs' latest register and the
+0.1 ns by which the flow's two-corner session put the SRAM clocks later than
+the clock tree report did in trial t21, with about 0.1 ns to spare.
 
 Pad ring
 --------

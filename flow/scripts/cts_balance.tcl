@@ -25,7 +25,7 @@ set ::balance_rounds 12
 set ::feed_buffer [[ord::get_db] findMaster sg13g2_buf_8]
 set ::hub_buffer [[ord::get_db] findMaster sg13g2_buf_16]
 set ::feed_radius 200.0
-set ::sram_lead 0.5
+set ::sram_lead 0.7
 set ::slow_stage 0.20
 set ::trunk_step 600.0
 
@@ -450,13 +450,31 @@ proc cb_pad_all {label root srams before after} {
       break
     }
     eval $before
+    set previous [dict create]
     dict for {name entry} $slow {
       lassign $entry inst next_size
+      dict set previous $name [list $inst [[$inst getMaster] getName]]
       $inst swapMaster [[ord::get_db] findMaster $next_size]
     }
     eval $after
     set memo [dict create]
-    set target [cb_latest_below $root memo]
+    set sized [cb_latest_below $root memo]
+    # A larger buffer loads its driver more: a round that makes the latest
+    # register later is undone (trial t19: 2.965 to 3.009 ns).
+    if {$sized > $target} {
+      eval $before
+      dict for {name entry} $previous {
+        lassign $entry inst master
+        $inst swapMaster [[ord::get_db] findMaster $master]
+      }
+      eval $after
+      set memo [dict create]
+      set target [cb_latest_below $root memo]
+      utl::info FLW 988 [format "%s: %d slow stages sized up made the registers later (%.3f ns); undone, registers up to %.3f ns." \
+        $label [dict size $slow] $sized $target]
+      break
+    }
+    set target $sized
     utl::info FLW 982 [format "%s: %d slow stages sized up, registers up to %.3f ns." $label [dict size $slow] $target]
   }
   set added 0
