@@ -283,11 +283,11 @@ paths, and the rows that it changed name run r26.
        cannot be sized up.
      - high
      - Found in run r24's paths (row C8): the padding on global routes
-       stacks on the tree stage's and ratchets the target up. Taking the
-       tree stage's padding out first gave 2.927 ns on the global routes
-       (trials t22, t23, against 3.255 ns in trial t18), but not on every
-       placement (trial fp4: 3.68 ns), so it is not in this release, and
-       the figure stays a listed miss.
+       stacked on the tree stage's and ratcheted the target up. The tree
+       stage's padding is now taken out first and the padding done twice
+       (2.927 ns on the global routes of trials t22 and t23, against
+       3.255 ns in trial t18). On another placement it missed (trial fp4:
+       3.68 ns on the report, about 3.0 ns on the flow's own estimate).
      - ``make clock-report`` on the final databases of run r26
    * - C3
      - Padding ``pix_clk`` on global routes puts ``buf_2`` above the pixel
@@ -351,9 +351,8 @@ paths, and the rows that it changed name run r26.
        least two balance buffers, the latest of them behind 1.26 ns of
        them, and the insertion delay was 3.26 ns.
      - high
-     - Open. Taking the tree stage's balance buffers out before the padding
-       on global routes, and padding twice, met the limit on one placement
-       and missed it on another, where the report on the global routes and
-       the flow's own estimate parted by 0.7 ns (run r25, trials t19 to t23
-       and fp1 to fp5).
-     - run r25
+     - The tree stage's balance buffers are taken out before the padding
+       on global routes, which is done twice (run r25, trials t19 to t23).
+       Open: on another placement (trials fp3, fp4) the report on the global
+       routes and the flow's own estimate parted by up to 0.7 ns.
+     - ``make clock-report`` on the final databases of run r26

@@ -278,13 +278,6 @@ cycle. The positions of a word that lie beyond ``W`` - 1 are written with
 arbitrary values and never read. The first row of a page ignores what E and D
 return.
 
-Every macro's byte masks are tied high and its BIST inputs low. The flow's
-tie repair gives each tied pin a tie cell of its own, 2,090 of them on the
-twelve macros in run r24 (15,380 um2); after it, the floorplan step lets one
-tie cell serve up to eight pins of one macro and one value that lie within
-50 um of each other along its pin edge, which left 332 tie cells on these
-pins in trial fp1.
-
 Clocks
 ------
 
@@ -387,17 +380,24 @@ that the tree stage balances on, mostly on long upper nets that take detours
 (run r22, trial t12: ``core_clk`` registers 2.51 to 2.73 ns on the placement
 estimate and 2.59 to 3.21 ns on the global routes, at slow). The third step
 is therefore run again after global routing, on its parasitics, with an
-incremental route after each round. It pads on top of the tree stage's
-padding, and this sets the insertion delay: a branch that the tree stage
-had padded and that global routing slowed becomes the target, and the rest
-are padded up to it (design review, row C8; in run r24 every ``core_clk``
-register was behind at least two balance buffers and the insertion delay
-was 3.26 ns). Taking the tree stage's ``buf_2`` out before padding on global
-routes brought the insertion delay to 2.93 ns in trials t22 and t23, but on
-another placement the clock tree report on the global routes read 3.68 ns
-where the flow's own estimate had about 3.0 ns, with lane 1's SRAMs
-clocked after their registers (trial fp4), and it is not in this release
-(run r25).
+incremental route after each round. It starts from the bare tree: the tree
+stage's ``buf_2`` are taken out first. Padded on top of them, a branch that
+the tree stage had padded and that global routing slowed set the target,
+and the rest were padded up to it (design review, row C8; in run r24 every
+``core_clk`` register was behind at least two balance buffers and the
+insertion delay was 3.26 ns). A ``buf_2`` loads its driver less than the
+pin that it pads (about 3 fF against 17 fF for a ``buf_16``), so padding
+speeds up the branches that it leaves alone: in trial t21 the unpadded
+registers fell from the 2.985 ns target to 2.81 ns while the padded ones
+reached it. The padding on global routes is therefore done twice: the
+second pass starts from the bare tree again and pads to a target lowered by
+that gain less the 60 ps step, and by at most 0.10 ns, since the gain is
+estimated with the balance buffers' delay taken off but their lighter loads
+kept, which overstates it (taken whole, 0.36 ns in trial fp3, it left lane
+3's unpadded registers 0.35 ns after the padded ones). On run r24's
+placement this gave 2.927 ns on the global routes (trials t22 and t23); on
+another placement the report on the global routes and the flow's own
+estimate parted by up to 0.7 ns (trial fp4), which is open (run r25).
 
 The tree stage of trial t12 has 463 leaf ``buf_4``, 495 ``buf_8`` and 580
 ``buf_16`` from the tree builder and 537 ``buf_2`` for padding, 50,600 um2 in

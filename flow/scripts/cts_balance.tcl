@@ -414,7 +414,7 @@ proc cb_balance {label root with_srams} {
 # Padding of a clock's early branches, as high in the tree as they can be, and
 # of its SRAM clocks to lead the latest register by sram_lead. The commands
 # before and after are run around each round's edits, to reroute and estimate.
-proc cb_pad_all {label root srams before after} {
+proc cb_pad_all {label root srams before after {lower 0.0}} {
   global balance_step balance_rounds
   set memo [dict create]
   set target [cb_latest_below $root memo]
@@ -477,6 +477,9 @@ proc cb_pad_all {label root srams before after} {
     set target $sized
     utl::info FLW 982 [format "%s: %d slow stages sized up, registers up to %.3f ns." $label [dict size $slow] $target]
   }
+  # A second pass pads to below the latest registers by what the first pass
+  # sped them up (cb_unpadded_latest).
+  set target [expr {$target - $lower}]
   set added 0
   for {set round 1} {$round <= $balance_rounds} {incr round} {
     set points [cb_early_points $root $target]
@@ -522,6 +525,89 @@ proc cb_pad_all {label root srams before after} {
     utl::info FLW 979 [format "%s clocked at %.3f ns, %.3f ns before the latest register." \
       [[$clock_pin getInst] getName] [cb_arrival $clock_pin] [expr {$target - [cb_arrival $clock_pin]}]]
   }
+}
+
+# Balance buffers below a root, through buffers and clock gates, taken out:
+# each one's loads go back on its input net. Global routing moves arrivals
+# unevenly from the placement estimate that the tree stage padded on, so a
+# branch padded there can become the latest on the global routes, and padding
+# the rest up to it again raised the insertion delay by half a nanosecond in
+# run r24 (every core_clk register behind at least two balance buffers). The
+# route stage therefore takes the tree stage's padding out and pads again from
+# the bare tree. The commands before and after are run around the edits.
+proc cb_strip_pads {label root before after} {
+  set pads {}
+  set queue [list $root]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set kind [cb_kind $inst]
+      if {$kind eq "buffer" || ($kind eq "gate" && [[$iterm getMTerm] getName] eq "CLK")} {
+        set out [cb_out_net $inst]
+        if {$out ne "NULL"} {
+          lappend queue $out
+        }
+        if {$kind eq "buffer" && [string match clkbal_* [$inst getName]]} {
+          lappend pads $inst
+        }
+      }
+    }
+  }
+  eval $before
+  foreach inst $pads {
+    set in [[cb_input $inst] getNet]
+    set out [cb_out_net $inst]
+    foreach load [cb_loads $out] {
+      $load disconnect
+      $load connect $in
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out
+  }
+  eval $after
+  utl::info FLW 986 "$label: [llength $pads] balance buffers of the tree stage taken out."
+}
+
+# Latest register below a net with the delay of the balance buffers on its
+# path taken off: what the latest register would be with the padding's loads
+# but without its delay. A balance buffer loads its driver less than the pin
+# that it pads (3 fF for a buf_2 against 17 fF for a buf_16), so each round
+# speeds up the branches that it leaves alone: in trial t21 the registers
+# behind no balance buffer fell from 2.985 ns, the target, to 2.81 ns while
+# the padded branches reached it.
+proc cb_unpadded_latest {net {padding 0.0}} {
+  set latest ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set value ""
+    switch [cb_kind $inst] {
+      buffer - gate {
+        set out [cb_out_net $inst]
+        if {$out ne "NULL" && ([cb_kind $inst] eq "buffer" || [[$iterm getMTerm] getName] eq "CLK")} {
+          set below $padding
+          if {[string match clkbal_* [$inst getName]]} {
+            set below [expr {$padding + [cb_arrival [$inst findITerm X]] - [cb_arrival $iterm]}]
+          }
+          set value [cb_unpadded_latest $out $below]
+        }
+      }
+      register {
+        set value [expr {[cb_arrival $iterm] - $padding}]
+      }
+    }
+    if {$value ne "" && ($latest eq "" || $value > $latest)} {
+      set latest $value
+    }
+  }
+  return $latest
 }
 
 proc cb_input {inst} {
