@@ -5,9 +5,11 @@ Trials of the clock tree's route-stage padding, the SRAM clock lead and
 shared SRAM ties, at four threads each, two or three side by side. Trials
 t19 to t23 start from the base flow's placed database of run r22 (commit
 1050ad3's placement, 8 threads) with ``scripts/tree_trial.sh``; trials fp1 to
-fp5 start from a new floorplan and placement at four threads with the shared
+fp94 start from a new floorplan and placement at four threads with shared
 SRAM ties (commit 908ecee's ``flow/scripts/floorplan.tcl``), each in its own
-work folder under ``build/trials``. All were judged by ``make clock-report``
+work folder under ``build/trials``; a release run of commit 908ecee, which
+has the same placement (its placed database has the same checksum), was
+stopped after its global route. All were judged by ``make clock-report``
 on the global-route estimate (``CLOCK_PARASITICS=global_route``), and where
 named by ``scripts/hold_cells.tcl`` and a cell-area count of the database.
 Trial t18 of run r22 is Release 1.1's tree (run r24) and stands as the
@@ -105,27 +107,68 @@ Trials
        repair
      - stopped with ``EST-0104`` after the balance, as t19
 
+   * - fp6
+     - fp1's placement, hubs over compact groups of at most six feeds
+       (halved across the longer side) in place of south-to-north bands,
+       route stage of run r24 (no stripping)
+     - tree stage 2.826 ns (bands: 2.761 ns); 3.692 ns on the global routes
+       before padding, 3.344 ns after sizing: rejected
+   * - fp7
+     - fp6 with the stripping and second pass of fp4
+     - 3.263 ns after the first pass, 3.234 ns after the second strip:
+       no better than fp4
+   * - fp8
+     - fp7 with the stripping done by the resizer's ``remove_buffers``
+     - stopped with ``EST-0104`` inside the strip
+   * - fp92, fp93
+     - release scripts (no stripping) with the tree stage's ``core_clk``
+       padding limited to two or three rounds
+     - 3.490 and 4.094 ns on the global routes before padding; fp92's
+       sizing round made the latest register later (4.020 ns) and undoing
+       it gave 4.005 ns, not 3.490 ns: each incremental reroute of the
+       touched clock nets made them slower
+   * - fp94
+     - release scripts with a detailed placement before each tree-stage
+       estimate
+     - 3.952 ns before padding, 3.867 ns after sizing
+   * - stopped release run
+     - commit 908ecee: SRAM lead 0.7 ns, sizing undo, shared SRAM ties,
+       route stage of run r24
+     - 4.043 ns on the global routes before padding, 3.957 ns after sizing;
+       stopped
+
 What was taken into the release run
 -----------------------------------
 
+* Taking the tree stage's padding out on global routes and padding twice,
+  the second pass lowered by at most 0.10 ns (t22, t23 on run r24's
+  placement, which the release run shares: 2.927 ns).
 * The SRAM lead of 0.7 ns (0.5 ns before): fewer SRAM input delay cells
   (t18 812, t22 740, t21 at 0.8 ns 671), while the late lead stays below
   its 1.0 ns limit with room for the flow's estimate being 0.1 ns off the
   report (t21 read 0.96 ns at 0.8 ns).
 * Undoing a sizing round that makes the latest register later (t19).
-* Shared SRAM ties (fp1: 2,119 to 343 tie cells, about 12,900 um2).
 
-Not taken: taking the tree stage's padding out on global routes. It met the
-insertion limit on run r22's placement (t22, t23: 2.927 ns) and missed it on
-fp1's (fp3: lane skew and SRAM lead over their limits; fp4: 3.68 ns), where
-the flow's own estimate and the report on the same global routes parted by
-up to 0.7 ns. The cause of that gap was not found in this run: the hub net
-of fp4's latest path is 1,654 um across (its hubs are split into south-to-
-north bands that span the core), and the balance left the estimator in a
-state that stops the next ``estimate_parasitics`` (``EST-0104``, t19, fp5),
-so the route-stage repairs cannot follow it. These are the next steps for
-row C2: hubs over compact groups of feeds, and a balance that the repairs
-can follow.
+Withdrawn: the shared SRAM ties (fp1: 2,119 to 343 tie cells, about
+12,900 um2). They change the placement, and on that placement every tree
+tried reached 3.27 to 4.09 ns on the global routes against 3.19 ns on run
+r24's (trials fp3 to fp94, the stopped release run); the cause lies in the
+clock nets' routes on that placement, not in the ties, but it was not
+found in this run. Also not taken: compact hub groups (fp6, fp7).
+
+Findings that stay open for row C2:
+
+* On fp1's placement the flow's own estimate and the report on the same
+  global routes parted by up to 0.7 ns after the stripping (fp4), where a
+  1,654 um hub net took 0.86 ns to its farthest feed.
+* Every incremental reroute of the clock nets that a round touched made
+  them slower (fp92), so rounds of sizing and padding on global routes
+  cost insertion delay of their own.
+* The balance leaves the estimator in a state that stops the next
+  ``estimate_parasitics`` after a constraint change (``EST-0104``, t19, fp5,
+  and fp8 with the resizer's own removal), so the route-stage repairs
+  cannot follow it and run on the tree before its second balance (fp3:
+  1,987 delay cells on the global routes against 1,213 in t22).
 
 Not judged in these trials: setup and hold slack (the route stage's figures
 include the drop outputs' two-corner artefact, -3.65 ns and -1.04 ns in every
