@@ -257,3 +257,27 @@ over the core.
      - 0
      - 0.685
      - `r24 <r24_release.rst>`_
+   * - r25
+     - clock tree trials t19 to t23 and fp1 to fp94 to global route, and a
+       release run of 908ecee stopped after global route: the route-stage
+       strip and second padding pass give 2.927 ns insertion on run r24's
+       placement; shared SRAM ties withdrawn
+     - not judged
+     - not judged
+     - not judged
+     - 0 (t22)
+     - not run
+     - not judged
+     - `r25 <r25_insertion_trials.rst>`_
+   * - r26
+     - Release 1.1 run (aad4ac1): the frozen chip signed off OPEN on the
+       routing tool row alone, 84.61 mW and 678,825 um2; clock tree report
+       fails insertion alone (3.091 ns)
+     - +0.412
+     - 0
+     - +0.052
+     - 0
+     - 0
+     - 0.679
+     - `r26 <r26_release.rst>`_
+

@@ -1,0 +1,115 @@
+r26: Release 1.1 run of the route-stage clock balance
+=====================================================
+
+A clean clone of commit aad4ac1 ran ``make signoff`` at the pinned 8 threads
+from 05:47. It differs from run r24's commit in the clock tree scripts alone
+(run r25): the route stage takes the tree stage's balance buffers out and
+pads ``core_clk`` again from the bare tree, twice; the SRAM clocks lead the
+latest register by 0.7 ns in place of 0.5 ns; a sizing round that makes the
+latest register later is undone. Its placed database is run r24's (the same
+MD5 sum, ffe8b7ff…), and its global-route database gave the same figures as
+trials t22 and t23 of run r25 (2.927 ns insertion on the global-route
+estimate). The frozen chip's sign-off ended at 07:51.
+
+Frozen chip
+-----------
+
+``SIGNOFF OPEN woodchuck (not signed off): 27 passed; open: routing``. The
+one open item is the routing ``top_layer`` ``tool:`` row, as in every
+release. DRC, LVS, equivalence and both goals passed::
+
+    figures: bench_mpixel_per_s=99.9 synth_cells=27213 die_area_um2=6.4516e+06
+    core_area_um2=3.292e+06 cell_area_um2=6.7883e+05 wire_length_um=2.2394e+06
+    power_mw=84.607 period_ns=8.695 setup_slack_ns=0.41161 hold_slack_ns=0.05204
+    timed_endpoints=43224 exceptions=26 excepted_endpoints=204 max_delays_ns=8
+
+Hold is +0.052 ns (fast, shift), +0.056 ns (fast, functional); clock slew
+125.1 ps at typical; IR drop 0.223%. ``repair/6_final.odb`` has the MD5 sum
+f1587a6f35ac1b5ff3a3d81c69b919b5.
+
+The clock tree report (``make clock-report`` on sign-off's SPEF, run by hand
+on this run's database while the change was being built) fails the
+insertion delay alone::
+
+    LIMIT core_skew       core_clk    0.418   0.500 PASS
+    LIMIT core_insertion  core_clk    3.091   3.000 FAIL
+    LIMIT core_lane_skew  lane0       0.251   0.300 PASS
+    LIMIT core_lane_skew  lane1       0.235   0.300 PASS
+    LIMIT core_lane_skew  lane2       0.161   0.300 PASS
+    LIMIT core_lane_skew  lane3       0.157   0.300 PASS
+    LIMIT pix_skew        pix_clk     0.136   0.300 PASS
+    LIMIT head_skew       head_clk    0.092   0.300 PASS
+
+The SRAM leads are 0.585 to 0.719 ns against the lane's earliest register
+and 0.764 to 0.954 ns against its latest (limits 0.05 and 1.0 ns). The
+lanes' latest registers are at 2.865 to 2.954 ns. The 3.091 ns belongs to
+two registers of the parser's table 3 copy: the repair on the routed
+database split their leaf net, whose slew was 0.174 ns at typical against
+the 150 ps limit, with a ``buf_16`` (``repair1_clkbuf_1``), which put them
+0.26 ns later (design review, row C5). Global routing had them within the
+2.927 ns of the global-route estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - Release 1.0 (r20)
+     - r24
+     - r26
+   * - setup at slow, functional (ns)
+     - +0.168
+     - +0.480
+     - +0.412
+   * - hold, every mode and corner (ns)
+     - +0.071
+     - +0.050
+     - +0.052
+   * - power at typical, goal at most 86.0 (mW)
+     - 93.97
+     - 85.46
+     - 84.61
+   * - standard-cell area, goal at most 690,000 (um2)
+     - 731,180
+     - 684,520
+     - 678,825
+   * - clock tree cells (final database)
+     - 1,865 ``clkbuf``, 308 dummy loads
+     - 2,449: 599 ``buf_16``, 571 ``buf_8``, 409 ``buf_4``, 870 ``buf_2``
+     - 1,969: 605 ``buf_16``, 581 ``buf_8``, 395 ``buf_4``, 387 ``buf_2``,
+       one ``inv_4``; 50,402 um2
+   * - clock tree cells' power, sign-off's per-instance figures (mW)
+     - 22.03
+     - 13.93
+     - 13.01 (``buf_2`` balance buffers 0.76)
+   * - delay and hold cells
+     - not counted
+     - 1,348: 813 SRAM inputs, 180 pixel inputs, 203 scan inputs, 61
+       register data, 91 other
+     - 1,235: 740 SRAM inputs, 180 pixel inputs, 204 scan inputs, 72
+       register data, 39 other
+   * - ``core_clk`` lane skew at slow (ns)
+     - 0.68 to 1.17
+     - 0.16 to 0.18
+     - 0.16 to 0.25
+   * - ``core_clk`` skew over registers (ns)
+     - 1.40
+     - 0.26
+     - 0.42
+   * - ``core_clk`` insertion (ns)
+     - 3.375
+     - 3.262
+     - 3.091
+   * - ``pix_clk``, ``head_clk`` skew (ns)
+     - 0.424, 0.210
+     - 0.137, 0.070
+     - 0.136, 0.092
+   * - SRAM lead against the lane's earliest / latest register (ns)
+     - -0.37 to +0.22 (run r21) / not recorded
+     - 0.36 to 0.46 / 0.54 to 0.64
+     - 0.59 to 0.72 / 0.76 to 0.95
+
+The tree and cell counts are from ``scripts/tree_cells.tcl`` and
+``scripts/hold_cells.tcl`` on the final database; the pixel inputs keep
+their 180 delay cells (trial t18: 166), since the pixel capture registers
+are still balanced with the rest of ``pix_clk``.

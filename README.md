@@ -28,8 +28,9 @@ section now plans the trees (small buffers, the clock gates and SRAM clocks
 fed by a trunk of our own, early branches padded at the tree stage and on
 global routes), the base flow builds them, and `make clock-report` judges
 them against the plan's limits. Run r22 holds the trials that led there,
-and Release 1.1 (below) is the result: the frozen chip meets both goals, and
-every clock tree limit but the insertion delay.
+and Release 1.1 (below, run r26) is the result: the frozen chip meets both
+goals, and every clock tree limit but the insertion delay (3.091 ns against
+3.0 ns).
 
 Closed in Release 1.0: every target of the tables below, for both databases; the change's
 function, bench runs, coverage and mutants; the hand-off views, pad list
@@ -78,7 +79,7 @@ square (6,451,600 um2, the outline goal), as in every run since r06.
 |---|---|---|
 | base route far from closure | routed database before the repair stage at +0.171 ns setup at slow with 19 slew or capacitance pins over (targets -0.3 ns and 20), against -1.415 ns and 120 in the baseline r11: estimates on this chip's fitted wire parasitics, the scan enable and test mode trees repaired at global route, the drop outputs out of the tree and global-route repairs; the repair stage changed 399 cells, most of them hold buffers for its own margin | r12 trials, r15, r16 |
 | supply feed | a strap from every core supply pad to its ring, the IR analysis fed there: 0.25% VDD and 0.22% VSS, pad straps at most 0.111 of their DC limit (west VDD pad, 24.5 mA) | r13, r15 |
-| clock trees | Release 1.0: `make clock-report` at every corner, `core_clk` skew 1.40 ns over all sinks at slow, 0.68 to 1.17 ns within a lane. Release 1.1: the planned tree (specification, Clock trees), 0.17 to 0.21 ns within a lane and 0.40 ns over all registers at slow; the report now fails the database above the plan's limits, and failed Release 1.0's tree (21 figures over, run r22) | r13, r15, r22, r23 |
+| clock trees | Release 1.0: `make clock-report` at every corner, `core_clk` skew 1.40 ns over all sinks at slow, 0.68 to 1.17 ns within a lane. Release 1.1: the planned tree (specification, Clock trees), 0.16 to 0.25 ns within a lane and 0.42 ns over all registers at slow (run r26); the report now fails the database above the plan's limits, and failed Release 1.0's tree (21 figures over, run r22) | r13, r15, r22, r23, r25, r26 |
 | names | the frozen chip's repair stage is `repair` (variant, scripts, target), the error-bound change is `bound` with `signoff/woodchuck_eco.toml` | r13 on |
 
 ## Error-bound change
@@ -112,52 +113,51 @@ byte.
 ## Release 1.1
 
 Release 1.1 is the planned clock tree on the same RTL, outline, pads, macros
-and constraints, at commit 89a660d. Its release run is r24
-(runs/r24_release.rst, `make signoff` in a clean clone), after a first run,
-r23 (runs/r23_release_attempt.rst, commit 9cff131), whose findings it
-carries. For the frozen chip:
+and constraints. Its release run is r26 (runs/r26_release.rst, `make
+signoff` in a clean clone of commit aad4ac1), after run r24
+(runs/r24_release.rst, commit 89a660d) and run r23
+(runs/r23_release_attempt.rst, commit 9cff131), whose findings it carries;
+the trials between r24 and r26 are in runs/r25_insertion_trials.rst. For
+the frozen chip:
 
-| figure | Release 1.0 (run r20) | run r23 | Release 1.1 (run r24) |
+| figure | Release 1.0 (run r20) | run r24 | Release 1.1 (run r26) |
 |---|---|---|---|
-| sign-off | OPEN, routing `tool:` row | FAIL on two stale goal rows | OPEN, routing `tool:` row |
-| setup at slow, functional | +0.168 ns | +0.290 ns | +0.480 ns |
-| hold, every mode and corner | +0.071 ns | +0.003 ns (`pix_d[15]`, shift and capture, slow) | +0.050 ns |
-| power at typical (goal at most 86.0 mW) | 93.97 mW | 85.63 mW | 85.46 mW |
-| standard-cell area (goal at most 690,000 um2) | 731,180 um2 | 686,208 um2 | 684,520 um2 |
-| clock tree cells | 1,865 `clkbuf` (`buf_16`) and 308 dummy loads, 22.03 mW | 2,604, 55,967 um2, 14.09 mW | 2,449 (599 `buf_16`, 571 `buf_8`, 409 `buf_4`, 870 `buf_2`), 54,479 um2, 13.93 mW |
-| `core_clk` skew within a lane, at slow (limit 0.30 ns) | 0.68 to 1.17 ns | 0.17 to 0.21 ns | 0.16 to 0.18 ns |
-| `core_clk` skew over all registers (limit 0.50 ns) | 1.40 ns | 0.40 ns | 0.26 ns |
-| `core_clk` insertion delay (limit 3.0 ns) | 3.375 ns | 3.497 ns | 3.262 ns (listed miss) |
-| `pix_clk`, `head_clk` skew (limit 0.30 ns) | 0.424, 0.210 ns | 0.126, 0.081 ns | 0.137, 0.070 ns |
-| SRAM clock lead against the lane's earliest register (at least 0.05 ns) | -0.37 to +0.22 ns | 0.29 to 0.47 ns | 0.36 to 0.46 ns |
-| repair-stage cells | 399 | 79 | not counted |
+| sign-off | OPEN, routing `tool:` row | OPEN, routing `tool:` row | OPEN, routing `tool:` row |
+| setup at slow, functional | +0.168 ns | +0.480 ns | +0.412 ns |
+| hold, every mode and corner | +0.071 ns | +0.050 ns | +0.052 ns |
+| power at typical (goal at most 86.0 mW) | 93.97 mW | 85.46 mW | 84.61 mW |
+| standard-cell area (goal at most 690,000 um2) | 731,180 um2 | 684,520 um2 | 678,825 um2 |
+| clock tree cells | 1,865 `clkbuf` (`buf_16`) and 308 dummy loads, 22.03 mW | 2,449 (599 `buf_16`, 571 `buf_8`, 409 `buf_4`, 870 `buf_2`), 54,479 um2, 13.93 mW | 1,969 (605 `buf_16`, 581 `buf_8`, 395 `buf_4`, 387 `buf_2`, one `inv_4`), 50,402 um2, 13.01 mW |
+| delay and hold cells | not counted | 1,348 (813 on SRAM inputs) | 1,235 (740 on SRAM inputs) |
+| `core_clk` skew within a lane, at slow (limit 0.30 ns) | 0.68 to 1.17 ns | 0.16 to 0.18 ns | 0.16 to 0.25 ns |
+| `core_clk` skew over all registers (limit 0.50 ns) | 1.40 ns | 0.26 ns | 0.42 ns |
+| `core_clk` insertion delay (limit 3.0 ns) | 3.375 ns | 3.262 ns | 3.091 ns (listed miss) |
+| `pix_clk`, `head_clk` skew (limit 0.30 ns) | 0.424, 0.210 ns | 0.137, 0.070 ns | 0.136, 0.092 ns |
+| SRAM clock lead against the lane's earliest / latest register (at least 0.05 / at most 1.0 ns) | -0.37 to +0.22 ns / not recorded | 0.36 to 0.46 / 0.54 to 0.64 ns | 0.59 to 0.72 / 0.76 to 0.95 ns |
 | DRC, LVS, equivalence | clean, proven | clean, proven | clean, proven |
 
-Run r24 reads `SIGNOFF OPEN woodchuck: 27 passed; open: routing` and
-`SIGNOFF OPEN woodchuck_eco: 27 passed; open: routing, goals`. The change
-has setup +0.277 ns and hold +0.048 ns, and misses its goals with 86.07 mW
-and 707,550 um2, since it adds its cells on top of the frozen chip. Its own
-checks in r24 were not recorded; run r23's follow.
+The clock figures are `make clock-report` on sign-off's SPEF at slow, run
+by hand on each run's final database. Between r24 and r26 the route stage
+takes the tree stage's balance buffers out and pads `core_clk` again from
+the bare tree, twice (specification, Clock trees; design review, rows C2
+and C8): on run r24's padding every register sat behind two to eleven
+balance buffers, and the padding on global routes had padded the tree up
+to its slowest padded branch. The SRAM clocks now lead the latest register
+by 0.7 ns in place of 0.5 ns (SRAM input delay cells 813 to 740).
 
-In run r23 the frozen chip's sign-off read `SIGNOFF FAIL woodchuck: 26
-passed; failed: goals; open: routing`, the goals item failing only because
-the pending list still held the two goals that the run met (removed since).
-The error-bound change read `SIGNOFF FAIL woodchuck_eco: 26 passed; failed: slack; open:
-routing, goals`: hold missed by 9 ps on the same `pix_d[15]` path, which the
-change's routing took over the edge. The pixel inputs' shift hold is
-repaired at the tree stage on placement estimates, and this run lost 0.20 ns
-of its margin from there to sign-off, so commit 89a660d repairs it to 0.3 ns
-in place of 0.2 ns. The change reads 86.27 mW and 709,300 um2 against its
-goals of 86.0 mW and 690,000 um2, since it adds its cells and their clock
-leaves on top of the frozen chip. Its clock tree report also fails the skew
-within lanes 2 and 3 (0.44 and 0.46 ns), where its new flops' clock leaves
-arrive up to 0.25 ns after the balanced branches (design review, row C6).
-Every own check of both databases and the hand-off passed in run r23.
+The error-bound change's sign-off in run r26 had not ended when this
+record was written; until it is recorded, run r24's stands for it:
+`SIGNOFF OPEN woodchuck_eco: 27 passed; open: routing, goals`, 86.07 mW
+and 707,550 um2 against its goals, its clock tree report failing the
+insertion delay alone (3.264 ns).
 
-Open in Release 1.1: the `core_clk` insertion delay (3.262 ns against
-3.0 ns in run r24), which three trials did not bring down (run r22, design review row
-C2); the change's power and area goals (86.07 mW, 707,550 um2 in run r24)
-and its lane skew; and the routing `tool:`
+Open in Release 1.1: the `core_clk` insertion delay, 3.091 ns against
+3.0 ns in run r26. The lanes' latest registers are at 2.87 to 2.95 ns, and
+the 3.091 ns are two parser registers whose leaf net the repair on the
+routed database split for clock slew with a `buf_16` after the last
+padding (design review, row C5); the attempts are in runs r22 and r25.
+Also open: the pixel capture registers still sit at the balanced `pix_clk`
+insertion (180 delay cells on the pixel inputs), and the routing `tool:`
 row, as in Release 1.0. Release 1.0 is rebuilt with `git checkout 9945f4f
 && make signoff`.
 
