@@ -321,7 +321,11 @@ paths, and the rows that it changed name run r26.
        about 0.26 ns earlier at slow.
      - medium
      - None in this release. The final clock tree report shows the result.
-     - ``make clock-report`` on the final database of run r23
+       In run r26 this set the insertion delay: a leaf net of the parser's
+       table 3 copy with 0.174 ns of slew at typical got a ``buf_16`` for
+       two of its eight sinks, which put them 0.26 ns later (3.091 ns,
+       against 2.95 ns for the lanes' latest registers).
+     - ``make clock-report`` on the final databases of runs r23 and r26
    * - C6
      - The error-bound change's new leaf buffers hang on parent nets of the
        ungated leaves. A padded leaf's parent is driven by a ``buf_2``, and
