@@ -9,7 +9,8 @@ latest register by 0.7 ns in place of 0.5 ns; a sizing round that makes the
 latest register later is undone. Its placed database is run r24's (the same
 MD5 sum, ffe8b7ff…), and its global-route database gave the same figures as
 trials t22 and t23 of run r25 (2.927 ns insertion on the global-route
-estimate). The frozen chip's sign-off ended at 07:51.
+estimate). The frozen chip's sign-off ended at 07:51 and the error-bound
+change's at 08:39.
 
 Frozen chip
 -----------
@@ -113,3 +114,23 @@ The tree and cell counts are from ``scripts/tree_cells.tcl`` and
 ``scripts/hold_cells.tcl`` on the final database; the pixel inputs keep
 their 180 delay cells (trial t18: 166), since the pixel capture registers
 are still balanced with the rest of ``pix_clk``.
+
+Error-bound change
+------------------
+
+``SIGNOFF OPEN woodchuck_eco (not signed off): 27 passed; open: routing,
+goals``. The goals item is open on its pending area row alone: 701,877 um2
+against at most 690,000 (run r24: 707,550 um2). The power goal is met
+(85.25 mW against at most 86.0; run r24: 86.07 mW), so its pending row was
+removed before the run. Setup +0.335 ns, hold +0.053 ns (fast, shift),
+clock slew 125.1 ps, IR drop 0.225%::
+
+    figures: bench_mpixel_per_s=99.9 synth_cells=29083 die_area_um2=6.4516e+06
+    core_area_um2=3.292e+06 cell_area_um2=7.0188e+05 wire_length_um=2.4611e+06
+    power_mw=85.252 period_ns=8.695 setup_slack_ns=0.33464 hold_slack_ns=0.053151
+    timed_endpoints=43503 exceptions=26 excepted_endpoints=204 max_delays_ns=8
+
+The change adds about 23,000 um2 to the frozen chip (678,825 um2), so its
+area goal needs the frozen chip near 667,000 um2; shared SRAM ties would
+give about 12,900 um2 of it, but their placement made the clock tree slower
+(run r25), and they are not in this release.

@@ -145,13 +145,14 @@ balance buffers, and the padding on global routes had padded the tree up
 to its slowest padded branch. The SRAM clocks now lead the latest register
 by 0.7 ns in place of 0.5 ns (SRAM input delay cells 813 to 740).
 
-The error-bound change's sign-off in run r26 had not ended when this
-record was written; until it is recorded, run r24's stands for it:
-`SIGNOFF OPEN woodchuck_eco: 27 passed; open: routing, goals`, 86.07 mW
-and 707,550 um2 against its goals, its clock tree report failing the
-insertion delay alone (3.264 ns).
+The error-bound change in run r26: `SIGNOFF OPEN woodchuck_eco: 27 passed;
+open: routing, goals`, with setup +0.335 ns, hold +0.053 ns and 85.25 mW
+(power goal met; r24: 86.07 mW). Its area, 701,877 um2 against at most
+690,000 (r24: 707,550 um2), is the open goal, with its pending row: the
+change adds about 23,000 um2 to the frozen chip.
 
-Open in Release 1.1: the `core_clk` insertion delay, 3.091 ns against
+Open in Release 1.1: the change's area goal (above); the `core_clk`
+insertion delay, 3.091 ns against
 3.0 ns in run r26. The lanes' latest registers are at 2.87 to 2.95 ns, and
 the 3.091 ns are two parser registers whose leaf net the repair on the
 routed database split for clock slew with a `buf_16` after the last
