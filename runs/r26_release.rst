@@ -134,3 +134,23 @@ The change adds about 23,000 um2 to the frozen chip (678,825 um2), so its
 area goal needs the frozen chip near 667,000 um2; shared SRAM ties would
 give about 12,900 um2 of it, but their placement made the clock tree slower
 (run r25), and they are not in this release.
+
+The change's own checks (``make bound-checks`` within the run) passed:
+scan shift simulation (4 chains, 3,068 shifts at 40 ns), four-state
+simulation, current density (worst 0.212 of the limit), pad straps (0.098 of
+the limit), utilization (56.9% within 56.2 +/- 3%) and the final floorplan
+check (outline, pads, macros, keep-out, layers, 4 scan chains of 1,460 to
+1,470 flops). Its clock tree report fails the insertion delay alone::
+
+    LIMIT core_skew       core_clk    0.412   0.500 PASS
+    LIMIT core_insertion  core_clk    3.118   3.000 FAIL
+    LIMIT core_lane_skew  lane0       0.252   0.300 PASS
+    LIMIT core_lane_skew  lane1       0.247   0.300 PASS
+    LIMIT core_lane_skew  lane2       0.161   0.300 PASS
+    LIMIT core_lane_skew  lane3       0.195   0.300 PASS
+    LIMIT pix_skew        pix_clk     0.136   0.300 PASS
+    LIMIT head_skew       head_clk    0.092   0.300 PASS
+
+with SRAM leads of 0.557 to 0.666 ns against the lane's earliest register
+and 0.753 to 0.867 ns against its latest. The new flops' leaf buffers keep
+the lanes within 0.25 ns (design review, row C6).

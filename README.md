@@ -149,7 +149,9 @@ The error-bound change in run r26: `SIGNOFF OPEN woodchuck_eco: 27 passed;
 open: routing, goals`, with setup +0.335 ns, hold +0.053 ns and 85.25 mW
 (power goal met; r24: 86.07 mW). Its area, 701,877 um2 against at most
 690,000 (r24: 707,550 um2), is the open goal, with its pending row: the
-change adds about 23,000 um2 to the frozen chip.
+change adds about 23,000 um2 to the frozen chip. Its own checks passed, and
+its clock tree report fails the insertion delay alone (3.118 ns; lanes
+0.16 to 0.25 ns, SRAM leads 0.56 to 0.87 ns).
 
 Open in Release 1.1: the change's area goal (above); the `core_clk`
 insertion delay, 3.091 ns against
