@@ -154,3 +154,8 @@ check (outline, pads, macros, keep-out, layers, 4 scan chains of 1,460 to
 with SRAM leads of 0.557 to 0.666 ns against the lane's earliest register
 and 0.753 to 0.867 ns against its latest. The new flops' leaf buffers keep
 the lanes within 0.25 ns (design review, row C6).
+
+The hand-off views, pad list and bond diagram comparison and the report
+excerpts of both databases were made, and ``make signoff`` ended at 08:44
+with exit status 2 from make (``signoff`` target failed), since both clock
+tree reports fail the insertion limit; every other part of the run passed.

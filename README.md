@@ -114,7 +114,8 @@ byte.
 
 Release 1.1 is the planned clock tree on the same RTL, outline, pads, macros
 and constraints. Its release run is r26 (runs/r26_release.rst, `make
-signoff` in a clean clone of commit aad4ac1), after run r24
+signoff` in a clean clone of commit aad4ac1, which exits non-zero only
+because both clock tree reports fail the insertion limit), after run r24
 (runs/r24_release.rst, commit 89a660d) and run r23
 (runs/r23_release_attempt.rst, commit 9cff131), whose findings it carries;
 the trials between r24 and r26 are in runs/r25_insertion_trials.rst. For
