@@ -2,8 +2,14 @@
 #
 # The specification's limits allow 150 ps of slew at a clock pin at the
 # typical corner. The routed tree has a few leaf nets whose sinks lie far
-# apart. Each gets a second buffer (sg13g2_buf_16) beside the group of its
-# sinks around its worst clock pin.
+# apart. Where a buffer drives such a net and its own input net has room for
+# one more load under the fanout limit of 8, the buffer is cloned: a second
+# buffer of the same cell, driven from the same net, goes beside the group of
+# sinks around the worst clock pin and takes them over, so that both halves
+# keep the leaf's arrival. Otherwise a buffer (sg13g2_buf_16) is put in
+# series for that group. In run r26 such a series buffer on a parser leaf
+# (0.174 ns of slew at typical) put its two registers 0.26 ns later and set
+# core_clk's insertion delay (3.091 ns against the 3.0 ns limit).
 #
 # repair_clock_plan (repair_extract.tcl, with the routed parasitics read) writes one
 # line per leaf net: net, slew, buffer location in um, and the sink pins that
@@ -92,7 +98,25 @@ proc repair_clock_plan {path corner} {
         set y [lindex $entry 2]
       }
     }
-    puts $plan [list $net_name $slew $x $y [lmap entry $far {lindex $entry 0}] [llength $loads]]
+    # The driver decides between a clone and a series buffer.
+    set clone_master ""
+    set clone_input ""
+    foreach driver [get_pins -of_objects $net -filter "direction==output"] {
+      set driver_inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+      set driver_master [[$driver_inst getMaster] getName]
+      if {[string match sg13g2_buf_* $driver_master]} {
+        set input_net [[$driver_inst findITerm A] getNet]
+        # The clone is one more load on the driver's input net, whose
+        # fanout the constraints limit to 8.
+        if {$input_net != "NULL"
+            && [llength [get_pins -of_objects [get_nets [$input_net getName]] -filter "direction==input"]] < 8} {
+          set clone_master $driver_master
+          set clone_input [$input_net getName]
+        }
+      }
+    }
+    puts $plan [list $net_name $slew $x $y [lmap entry $far {lindex $entry 0}] [llength $loads] \
+      $clone_master $clone_input]
     incr nets
   }
   close $plan
@@ -101,16 +125,23 @@ proc repair_clock_plan {path corner} {
 
 proc repair_clock_apply {path round} {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster sg13g2_buf_16]
   set plan [open $path]
   set count 0
   while {[gets $plan line] >= 0} {
-    lassign $line net_name slew x y pins sinks
+    lassign $line net_name slew x y pins sinks clone_master clone_input
     incr count
+    if {$clone_master ne ""} {
+      set master [[ord::get_db] findMaster $clone_master]
+      set input [$block findNet $clone_input]
+      set kind "clone of the leaf buffer, $clone_master"
+    } else {
+      set master [[ord::get_db] findMaster sg13g2_buf_16]
+      set input [sta::sta_to_db_net [get_nets $net_name]]
+      set kind "series buffer"
+    }
     set buffer [odb::dbInst_create $block $master repair${round}_clkbuf_$count]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    set net [sta::sta_to_db_net [get_nets $net_name]]
     set branch [odb::dbNet_create $block repair${round}_clknet_$count]
     $branch setSigType CLOCK
     foreach pin $pins {
@@ -118,10 +149,10 @@ proc repair_clock_apply {path round} {
       $iterm disconnect
       $iterm connect $branch
     }
-    [$buffer findITerm A] connect $net
+    [$buffer findITerm A] connect $input
     [$buffer findITerm X] connect $branch
-    utl::info FLW 974 [format "Clock net %s (%.3f ns): repair%d_clkbuf_%d at %.1f %.1f um for %d of %d sinks." \
-      $net_name $slew $round $count [expr {$x / 1000.0}] [expr {$y / 1000.0}] [llength $pins] $sinks]
+    utl::info FLW 974 [format "Clock net %s (%.3f ns): repair%d_clkbuf_%d (%s) at %.1f %.1f um for %d of %d sinks." \
+      $net_name $slew $round $count $kind [expr {$x / 1000.0}] [expr {$y / 1000.0}] [llength $pins] $sinks]
   }
   close $plan
   return $count
