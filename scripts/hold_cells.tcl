@@ -2,8 +2,10 @@
 #   HOLD_DB=<odb> openroad -exit -no_init scripts/hold_cells.tcl
 # A chain is followed forward through buffers and delay cells to the pins
 # that it ends on, and backward to where it starts. A chain that starts at a
-# pix_d pad counts as a pixel input; else the first pin it ends on names the
-# cause: an SRAM input, a scan input (SCD), a register's data input, or other.
+# pix_d pad counts as a pixel input, one that starts at a pixel capture
+# register's output as a capture output; else the first pin it ends on names
+# the cause: an SRAM input, a scan input (SCD), a register's data input, or
+# other.
 
 if {![info exists ::env(HOLD_DB)] || ![file isfile $::env(HOLD_DB)]} {
   puts "hold_cells: HOLD_DB is not a file"
@@ -78,7 +80,32 @@ proc chain_end {inst} {
   return other
 }
 
-set counts [dict create sram 0 pixel 0 scan 0 register 0 other 0]
+# A pixel capture register: its D pin is reached from a pixel input pad
+# (pix_d or pix_valid) through buffers and delay cells alone.
+proc is_capture {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL" || ![string match sg13g2_sdfrbpq* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  set net [[$inst findITerm D] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set driver [$iterm getInst]
+    set start [$driver getName]
+    if {[is_delay $driver] || [string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      set start [chain_start $driver]
+    }
+    return [expr {[string match {g_pix_d*} $start] || [string match {u_pad_pix_valid*} $start]}]
+  }
+  return 0
+}
+
+set counts [dict create sram 0 pixel 0 capture 0 scan 0 register 0 other 0]
 set total 0
 foreach inst [$block getInsts] {
   if {![is_delay $inst]} {
@@ -88,6 +115,8 @@ foreach inst [$block getInsts] {
   set start [chain_start $inst]
   if {[string match {g_pix_d*} $start]} {
     dict incr counts pixel
+  } elseif {[is_capture $start]} {
+    dict incr counts capture
   } else {
     dict incr counts [chain_end $inst]
   }

@@ -19,7 +19,46 @@ proc arrival {iterm} {
 
 # Clock tree balance
 source $::env(FLOW_SCRIPTS)/cts_balance.tcl
-cb_balance core_clk [cb_pad_net core_clk] 1
+
+# Root buffer of core_clk
+# The pad's core-side output drove the tree's first buffers directly, over
+# about 1 mm of wire to the core's middle: 247 fF on the global routes of run
+# r27, 0.34 ns through the pad and 0.5 to 0.7 ns of slew at those buffers,
+# which slowed each of them. A buf_16 on the core's edge nearest that pin
+# takes over all of the pad's loads, so that the pad drives one input. On
+# run r27's global-route database, timed on placement estimates, the latest
+# register moved from 2.84 to 2.68 ns at slow with it.
+proc root_buffer {port name} {
+  set block [ord::get_db_block]
+  set pad_net [cb_pad_net $port]
+  set pad_pin [cb_driver $pad_net]
+  set master [[ord::get_db] findMaster sg13g2_buf_16]
+  set core [$block getCoreArea]
+  set pin [$pad_pin getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2 - [$master getWidth] / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2 - [$master getHeight] / 2}]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  set moved 0
+  foreach iterm [$pad_net getITerms] {
+    if {$iterm ne $pad_pin} {
+      $iterm disconnect
+      $iterm connect $net
+      incr moved
+    }
+  }
+  [$buffer findITerm A] connect $pad_net
+  [$buffer findITerm X] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 990 [format "%s: root buffer %s at %.1f %.1f um drives the pad's %d loads." \
+    $port $name [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $moved]
+  return $net
+}
+cb_balance core_clk [root_buffer core_clk clkroot_core_clk] 1
 cb_balance pix_clk [cb_mux_net pix_clk] 0
 
 # Forwarded clock
