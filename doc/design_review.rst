@@ -254,7 +254,8 @@ safe at the 40 ns shift clock) and the pixel input setup (3.5 to 4.0 ns of
 slack at slow) found no failing case. Rows C1 to C7 name run r23, the
 first release run of the plan, in their last column where they have not
 been covered again since; row C8 came from a reading of run r24's clock
-paths, and the rows that it changed name run r26.
+paths, and the rows that it changed name run r26; rows C9 and C10 came
+from a reading of run r27's clock paths and trials.
 
 .. list-table::
    :header-rows: 1
@@ -320,12 +321,17 @@ paths, and the rows that it changed name run r26.
        leaf, after the last padding. A gate moved 300 um makes its branch
        about 0.26 ns earlier at slow.
      - medium
-     - None in this release. The final clock tree report shows the result.
-       In run r26 this set the insertion delay: a leaf net of the parser's
+     - In run r26 this set the insertion delay: a leaf net of the parser's
        table 3 copy with 0.174 ns of slew at typical got a ``buf_16`` for
        two of its eight sinks, which put them 0.26 ns later (3.091 ns,
-       against 2.95 ns for the lanes' latest registers).
-     - ``make clock-report`` on the final databases of runs r23 and r26
+       against 2.95 ns for the lanes' latest registers). The repair now
+       clones the leaf buffer, driven from the leaf's own input net, where
+       that net has room under the fanout limit. In run r27 the clone stood
+       240 um from its input net's driver and still left the two registers
+       0.05 ns after the rest (3.051 ns); the root buffer of row C9 gives
+       the margin for it. Gate moves are left as they are.
+     - ``make clock-report`` on the final databases of runs r23, r26, r27
+       and r28
    * - C6
      - The error-bound change's new leaf buffers hang on parent nets of the
        ungated leaves. A padded leaf's parent is driven by a ``buf_2``, and
@@ -360,3 +366,25 @@ paths, and the rows that it changed name run r26.
        Open: on another placement (trials fp3, fp4) the report on the global
        routes and the flow's own estimate parted by up to 0.7 ns.
      - ``make clock-report`` on the final databases of run r26
+   * - C9
+     - The ``core_clk`` pad's core-side output drove the tree's first three
+       ``buf_16`` over about 1 mm of wire (247 fF on the global routes of
+       run r27): 0.34 ns through the pad and 0.5 to 0.7 ns of slew at those
+       buffers, which added to every register's insertion delay.
+     - high
+     - A ``buf_16`` root buffer on the core's edge beside the pad's pin
+       takes the pad's loads; the latest register came 0.16 ns earlier on
+       run r27's global routes (placement estimates), and 2.846 ns on the
+       global routes of trial t25 against 2.956 ns (t24).
+     - ``make clock-report`` on the final databases of run r28
+   * - C10
+     - An early ``pix_clk`` branch for the pixel capture registers moves
+       their shift hold from the pixel inputs to the paths out of them into
+       the pixel FIFO and along the scan chains, where the full tree that
+       captures those paths drifts from the estimate to the routed wires as
+       it did for the pixel inputs.
+     - medium
+     - Not taken: trials t26 and t27 of run r27 (pixel input delay cells
+       176 to 139; 46 or, with the 0.3 ns margin, 87 on the capture
+       outputs; 1,229 delay cells in all before, 1,226 and 1,266 after).
+     - trials t26 and t27, run r27

@@ -336,6 +336,25 @@ steps at the clock tree stage and padded once more on the global routes.
      - 40 registers
      - free, and the ``drop_clk`` inverter
 
+Before anything else the tree stage gives ``core_clk`` a root buffer: a
+``sg13g2_buf_16`` on the core's edge beside the pad's core-side pin takes
+over all of the pad's loads. Without it the pad drove the tree's first
+buffers over about 1 mm of wire (247 fF on the global routes of run r27), took
+0.34 ns and left 0.5 to 0.7 ns of slew at those buffers, which slowed each of
+them; with it the latest register came 0.16 ns earlier on run r27's global
+routes timed on placement estimates, and the insertion delay on the global
+routes was 2.846 ns against 2.956 ns without it (trials t25 and t24, run
+r27).
+
+The tree stage also shares the tie cells of the SRAMs' constant pins (byte
+masks and BIST inputs, 2,090 of the 2,119 ties that the flow's tie repair
+gives, one to a pin): pins of one macro and one constant, in order along its
+pin edge, up to eight to a tie and within 50 um of the group's first pin,
+keep the group's first tie, and the rest are removed (2,108 to 332 ties,
+about 12,900 um2, trial t24). This is done on the placed database, so that no
+register moves; shared at the floorplan, the same ties gave another placement,
+on which the clock tree came out 0.1 to 1 ns slower (run r25).
+
 First, the tree builder clusters the registers of each branch into leaves of
 at most eight sinks within 60 um, the kit's fanout limit, each driven by a
 ``sg13g2_buf_4``. Above the leaves it builds an H-tree with ``sg13g2_buf_8``
@@ -398,6 +417,24 @@ kept, which overstates it (taken whole, 0.36 ns in trial fp3, it left lane
 placement this gave 2.927 ns on the global routes (trials t22 and t23); on
 another placement the report on the global routes and the flow's own
 estimate parted by up to 0.7 ns (trial fp4), which is open (run r25).
+
+The 33 pixel capture registers stay on the balanced ``pix_clk`` tree. An
+early branch of their own (a ``buf_8`` on the test mux's output and five
+``buf_4`` leaves, trials t26 and t27 of run r27) clocked them 0.75 ns earlier
+at slow and 0.33 ns at fast, and the delay cells on the pixel inputs fell from
+176 to 139. Their hold moved with them to the paths from them into the pixel
+FIFO and along the scan chains: 46 delay cells there in trial t26, and 87 once
+those paths took the pixel inputs' 0.3 ns shift hold margin (trial t27), which
+they need for the same reason (the full ``pix_clk`` tree that captures them
+drifts from the estimate to the routed wires). The delay cells of the whole
+chip went from 1,229 to 1,226 and 1,266. The earliest branch that the plan
+allows is therefore the balanced one.
+
+The repair on the routed database (flow/scripts/repair_clock.tcl)
+splits a leaf net whose slew is over 140 ps at typical. Where a buffer drives
+it and its input net has room under the fanout limit, the buffer is cloned
+beside the far half of its sinks, so that both halves keep about the leaf's
+arrival; otherwise a ``buf_16`` goes in series.
 
 The tree stage of trial t12 has 463 leaf ``buf_4``, 495 ``buf_8`` and 580
 ``buf_16`` from the tree builder and 537 ``buf_2`` for padding, 50,600 um2 in
