@@ -280,4 +280,15 @@ over the core.
      - 0
      - 0.679
      - `r26 <r26_release.rst>`_
-
+   * - r27
+     - release run of 3034d34 (routed clock slew repair by cloning) and
+       trials t24 to t27: frozen chip OPEN on the routing tool row, clock
+       report insertion 3.051 ns; root buffer 2.846 ns on trial global
+       routes; pixel capture branch not taken
+     - +0.411
+     - 0
+     - +0.052
+     - 0
+     - 0
+     - 0.679
+     - `r27 <r27_release.rst>`_
