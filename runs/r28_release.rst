@@ -1,0 +1,42 @@
+r28: Release 1.1 run of the core_clk root buffer and shared SRAM ties
+=====================================================================
+
+A clean clone of commit 95e73d4 ran ``make signoff`` at the pinned 8
+threads from 11:45, beside the end of run r27. It differs from run r27's
+commit in two things (run r27, trials t24 and t25): the tree stage puts a
+``buf_16`` root buffer beside the ``core_clk`` pad's core-side pin, which
+takes over the pad's loads (design review, row C9), and it shares the tie
+cells of the SRAMs' constant pins, up to eight pins to a tie, on the placed
+database (2,108 to 332 ties). Its placed database is run r24's (MD5
+ffe8b7ff…); its global route gave trial t25's flow figure (registers up to
+2.908 ns, 2.805 ns without the balance buffers' delay). None of the repair
+stage's rounds found a clock net over the 140 ps slew target.
+
+Frozen chip
+-----------
+
+The clock tree report on sign-off's extraction (run by hand on this run's
+final database once sign-off had written its SPEF) passes every limit::
+
+    LIMIT core_skew       core_clk    0.234   0.500 PASS
+    LIMIT core_insertion  core_clk    2.887   3.000 PASS
+    LIMIT core_lane_skew  lane0       0.153   0.300 PASS
+    LIMIT core_lane_skew  lane1       0.168   0.300 PASS
+    LIMIT core_lane_skew  lane2       0.141   0.300 PASS
+    LIMIT core_lane_skew  lane3       0.188   0.300 PASS
+    LIMIT pix_skew        pix_clk     0.137   0.300 PASS
+    LIMIT head_skew       head_clk    0.101   0.300 PASS
+    PASS: every figure within the plan's limits
+
+The lanes' latest registers are at 2.797 to 2.841 ns and the shared
+registers' at 2.887 ns; the SRAM leads are 0.556 to 0.661 ns against the
+lane's earliest register and 0.697 to 0.814 ns against its latest (limits
+0.05 and 1.0 ns).
+
+On the final database (``scripts/tree_cells.tcl``,
+``scripts/hold_cells.tcl``): 2,096 clock tree cells (602 ``buf_16``, 569
+``buf_8``, 409 ``buf_4``, 515 ``buf_2``, one ``inv_4``), 51,348 um2, 277 mm
+of clock net half-perimeter wire, no dummy loads; 1,235 delay and hold
+cells (755 SRAM inputs, 176 pixel inputs, 196 scan inputs, 62 register
+data, 46 other); 34,845 standard cells, 664,707 um2 without fill. The
+flow's power estimate on it puts the clock group at 18.6 mW of 277 mW.

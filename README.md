@@ -28,9 +28,8 @@ section now plans the trees (small buffers, the clock gates and SRAM clocks
 fed by a trunk of our own, early branches padded at the tree stage and on
 global routes), the base flow builds them, and `make clock-report` judges
 them against the plan's limits. Run r22 holds the trials that led there,
-and Release 1.1 (below, run r26) is the result: the frozen chip meets both
-goals, and every clock tree limit but the insertion delay (3.091 ns against
-3.0 ns).
+and Release 1.1 (below, run r28) is the result: the frozen chip meets both
+goals and every clock tree limit (insertion delay 2.887 ns against 3.0 ns).
 
 Closed in Release 1.0: every target of the tables below, for both databases; the change's
 function, bench runs, coverage and mutants; the hand-off views, pad list
@@ -79,7 +78,7 @@ square (6,451,600 um2, the outline goal), as in every run since r06.
 |---|---|---|
 | base route far from closure | routed database before the repair stage at +0.171 ns setup at slow with 19 slew or capacitance pins over (targets -0.3 ns and 20), against -1.415 ns and 120 in the baseline r11: estimates on this chip's fitted wire parasitics, the scan enable and test mode trees repaired at global route, the drop outputs out of the tree and global-route repairs; the repair stage changed 399 cells, most of them hold buffers for its own margin | r12 trials, r15, r16 |
 | supply feed | a strap from every core supply pad to its ring, the IR analysis fed there: 0.25% VDD and 0.22% VSS, pad straps at most 0.111 of their DC limit (west VDD pad, 24.5 mA) | r13, r15 |
-| clock trees | Release 1.0: `make clock-report` at every corner, `core_clk` skew 1.40 ns over all sinks at slow, 0.68 to 1.17 ns within a lane. Release 1.1: the planned tree (specification, Clock trees), 0.16 to 0.25 ns within a lane and 0.42 ns over all registers at slow (run r26); the report now fails the database above the plan's limits, and failed Release 1.0's tree (21 figures over, run r22) | r13, r15, r22, r23, r25, r26 |
+| clock trees | Release 1.0: `make clock-report` at every corner, `core_clk` skew 1.40 ns over all sinks at slow, 0.68 to 1.17 ns within a lane. Release 1.1: the planned tree (specification, Clock trees), 0.14 to 0.19 ns within a lane, 0.23 ns over all registers and 2.887 ns insertion at slow (run r28); the report fails the database above the plan's limits, and failed Release 1.0's tree (21 figures over, run r22) | r13, r15, r22, r23, r25, r26, r27, r28 |
 | names | the frozen chip's repair stage is `repair` (variant, scripts, target), the error-bound change is `bound` with `signoff/woodchuck_eco.toml` | r13 on |
 
 ## Error-bound change
@@ -113,57 +112,61 @@ byte.
 ## Release 1.1
 
 Release 1.1 is the planned clock tree on the same RTL, outline, pads, macros
-and constraints. Its release run is r26 (runs/r26_release.rst, `make
-signoff` in a clean clone of commit aad4ac1, which exits non-zero only
-because both clock tree reports fail the insertion limit), after run r24
-(runs/r24_release.rst, commit 89a660d) and run r23
-(runs/r23_release_attempt.rst, commit 9cff131), whose findings it carries;
-the trials between r24 and r26 are in runs/r25_insertion_trials.rst. For
-the frozen chip:
+and constraints. Its release run is r28 (runs/r28_release.rst, `make
+signoff` in a clean clone of commit 95e73d4), after runs r27
+(runs/r27_release.rst, commit 3034d34, with trials t24 to t27), r26
+(runs/r26_release.rst, commit aad4ac1), r24 (runs/r24_release.rst, commit
+89a660d) and r23 (runs/r23_release_attempt.rst, commit 9cff131), whose
+findings it carries; the trials between r24 and r26 are in
+runs/r25_insertion_trials.rst. For the frozen chip:
 
-| figure | Release 1.0 (run r20) | run r24 | Release 1.1 (run r26) |
+| figure | Release 1.0 (run r20) | run r26 | Release 1.1 (run r28) |
 |---|---|---|---|
 | sign-off | OPEN, routing `tool:` row | OPEN, routing `tool:` row | OPEN, routing `tool:` row |
-| setup at slow, functional | +0.168 ns | +0.480 ns | +0.412 ns |
-| hold, every mode and corner | +0.071 ns | +0.050 ns | +0.052 ns |
-| power at typical (goal at most 86.0 mW) | 93.97 mW | 85.46 mW | 84.61 mW |
-| standard-cell area (goal at most 690,000 um2) | 731,180 um2 | 684,520 um2 | 678,825 um2 |
-| clock tree cells | 1,865 `clkbuf` (`buf_16`) and 308 dummy loads, 22.03 mW | 2,449 (599 `buf_16`, 571 `buf_8`, 409 `buf_4`, 870 `buf_2`), 54,479 um2, 13.93 mW | 1,969 (605 `buf_16`, 581 `buf_8`, 395 `buf_4`, 387 `buf_2`, one `inv_4`), 50,402 um2, 13.01 mW |
-| delay and hold cells | not counted | 1,348 (813 on SRAM inputs) | 1,235 (740 on SRAM inputs) |
-| `core_clk` skew within a lane, at slow (limit 0.30 ns) | 0.68 to 1.17 ns | 0.16 to 0.18 ns | 0.16 to 0.25 ns |
-| `core_clk` skew over all registers (limit 0.50 ns) | 1.40 ns | 0.26 ns | 0.42 ns |
-| `core_clk` insertion delay (limit 3.0 ns) | 3.375 ns | 3.262 ns | 3.091 ns (listed miss) |
-| `pix_clk`, `head_clk` skew (limit 0.30 ns) | 0.424, 0.210 ns | 0.137, 0.070 ns | 0.136, 0.092 ns |
-| SRAM clock lead against the lane's earliest / latest register (at least 0.05 / at most 1.0 ns) | -0.37 to +0.22 ns / not recorded | 0.36 to 0.46 / 0.54 to 0.64 ns | 0.59 to 0.72 / 0.76 to 0.95 ns |
+| setup at slow, functional | +0.168 ns | +0.412 ns | +0.380 ns |
+| hold, every mode and corner | +0.071 ns | +0.052 ns | +0.057 ns |
+| power at typical (goal at most 86.0 mW) | 93.97 mW | 84.61 mW | 84.76 mW |
+| standard-cell area (goal at most 690,000 um2) | 731,180 um2 | 678,825 um2 | 666,760 um2 |
+| clock tree cells | 1,865 `clkbuf` (`buf_16`) and 308 dummy loads, 22.03 mW | 1,969 (605 `buf_16`, 581 `buf_8`, 395 `buf_4`, 387 `buf_2`, one `inv_4`), 50,402 um2, 13.01 mW | 2,096 (602 `buf_16`, 569 `buf_8`, 409 `buf_4`, 515 `buf_2`, one `inv_4`), 51,348 um2 |
+| delay and hold cells | not counted | 1,235 (740 on SRAM inputs, 180 on pixel inputs) | 1,235 (755 on SRAM inputs, 176 on pixel inputs) |
+| tie cells | 2,119 | 2,119 | 332 (SRAM constant pins shared, up to eight to a tie) |
+| `core_clk` skew within a lane, at slow (limit 0.30 ns) | 0.68 to 1.17 ns | 0.16 to 0.25 ns | 0.14 to 0.19 ns |
+| `core_clk` skew over all registers (limit 0.50 ns) | 1.40 ns | 0.42 ns | 0.23 ns |
+| `core_clk` insertion delay (limit 3.0 ns) | 3.375 ns | 3.091 ns | 2.887 ns |
+| `pix_clk`, `head_clk` skew (limit 0.30 ns) | 0.424, 0.210 ns | 0.136, 0.092 ns | 0.137, 0.101 ns |
+| SRAM clock lead against the lane's earliest / latest register (at least 0.05 / at most 1.0 ns) | -0.37 to +0.22 ns / not recorded | 0.59 to 0.72 / 0.76 to 0.95 ns | 0.56 to 0.66 / 0.70 to 0.81 ns |
 | DRC, LVS, equivalence | clean, proven | clean, proven | clean, proven |
 
 The clock figures are `make clock-report` on sign-off's SPEF at slow, run
-by hand on each run's final database. Between r24 and r26 the route stage
-takes the tree stage's balance buffers out and pads `core_clk` again from
-the bare tree, twice (specification, Clock trees; design review, rows C2
-and C8): on run r24's padding every register sat behind two to eleven
-balance buffers, and the padding on global routes had padded the tree up
-to its slowest padded branch. The SRAM clocks now lead the latest register
-by 0.7 ns in place of 0.5 ns (SRAM input delay cells 813 to 740).
+by hand on each run's final database. Between r26 and r28: the repair on
+the routed database clones a slow leaf's buffer in place of a `buf_16` in
+series (design review, row C5; r27: 3.051 ns); a `buf_16` root buffer
+beside the `core_clk` pad takes the pad's loads, which it drove over about
+1 mm of wire at 0.5 to 0.7 ns of slew (row C9); and the SRAMs' constant
+pins share tie cells on the placed database (about 12,900 um2), so that
+no register moves (specification, Clock trees).
 
-The error-bound change in run r26: `SIGNOFF OPEN woodchuck_eco: 27 passed;
-open: routing, goals`, with setup +0.335 ns, hold +0.053 ns and 85.25 mW
-(power goal met; r24: 86.07 mW). Its area, 701,877 um2 against at most
-690,000 (r24: 707,550 um2), is the open goal, with its pending row: the
-change adds about 23,000 um2 to the frozen chip. Its own checks passed, and
-its clock tree report fails the insertion delay alone (3.118 ns; lanes
-0.16 to 0.25 ns, SRAM leads 0.56 to 0.87 ns).
+The error-bound change in run r28 was rebuilt on the new frozen database
+(37,085 standard cells, 687,609 um2 without fill by
+`scripts/tree_cells.tcl`, which counted 2,053 um2 less than sign-off's
+figure on the frozen database; 2,106 clock tree cells). Its full sign-off,
+own checks and hand-off had not ended when this README was written; run
+r28's record says what of them was run (runs/r28_release.rst). In run r26
+the change signed off `OPEN: routing, goals` (area 701,877 um2; power
+85.25 mW met its goal), and its clock tree report failed the insertion
+delay alone (3.118 ns).
 
-Open in Release 1.1: the change's area goal (above); the `core_clk`
-insertion delay, 3.091 ns against
-3.0 ns in run r26. The lanes' latest registers are at 2.87 to 2.95 ns, and
-the 3.091 ns are two parser registers whose leaf net the repair on the
-routed database split for clock slew with a `buf_16` after the last
-padding (design review, row C5); the attempts are in runs r22 and r25.
-Also open: the pixel capture registers still sit at the balanced `pix_clk`
-insertion (180 delay cells on the pixel inputs), and the routing `tool:`
-row, as in Release 1.0. Release 1.0 is rebuilt with `git checkout 9945f4f
-&& make signoff`.
+Open in Release 1.1: the error-bound change's sign-off, own checks and
+clock tree report on run r28's database, which were not finished (above),
+and its area goal, whose pending row stands until a sign-off reads it. The pixel capture registers stay at the
+balanced `pix_clk` insertion, the earliest branch that the plan allows: an
+early branch of their own (trials t26 and t27, run r27) took the pixel
+inputs' delay cells from 176 to 139 but needed 46 to 87 on the paths out
+of the capture registers, for 1,226 to 1,266 delay cells in all against
+1,229 (design review, row C10). The routing `tool:` row stands as in
+Release 1.0; sign-off 1.6d fails its `top_layer` item on the same 60 ports
+at their bond pads (run r27). Release 1.0 is rebuilt with `git checkout
+9945f4f && make signoff`.
 
 ## Release 1.0
 
