@@ -292,3 +292,14 @@ over the core.
      - 0
      - 0.679
      - `r27 <r27_release.rst>`_
+   * - r28
+     - Release 1.1 run (95e73d4): core_clk root buffer and shared SRAM
+       ties; frozen chip OPEN on the routing tool row alone, 84.76 mW,
+       666,760 um2; clock tree report passes (insertion 2.887 ns)
+     - +0.380
+     - 0
+     - +0.057
+     - 0
+     - 0
+     - 0.667
+     - `r28 <r28_release.rst>`_

@@ -15,6 +15,18 @@ stage's rounds found a clock net over the 140 ps slew target.
 Frozen chip
 -----------
 
+``SIGNOFF OPEN woodchuck (not signed off): 27 passed; open: routing``, the
+routing ``top_layer`` ``tool:`` row alone; DRC (4,796 s), LVS, equivalence
+and both goals passed::
+
+    figures: bench_mpixel_per_s=99.9 synth_cells=27213 die_area_um2=6.4516e+06
+    core_area_um2=3.292e+06 cell_area_um2=6.6676e+05 wire_length_um=2.227e+06
+    power_mw=84.761 period_ns=8.695 setup_slack_ns=0.38018 hold_slack_ns=0.057129
+    timed_endpoints=43224 exceptions=26 excepted_endpoints=204 max_delays_ns=8
+
+The frozen sign-off ended at 15:33, slowed by run r27's error-bound change,
+which ran beside it until it was stopped at 14:40 in its DRC.
+
 The clock tree report on sign-off's extraction (run by hand on this run's
 final database once sign-off had written its SPEF) passes every limit::
 
@@ -40,3 +52,11 @@ of clock net half-perimeter wire, no dummy loads; 1,235 delay and hold
 cells (755 SRAM inputs, 176 pixel inputs, 196 scan inputs, 62 register
 data, 46 other); 34,845 standard cells, 664,707 um2 without fill. The
 flow's power estimate on it puts the clock group at 18.6 mW of 277 mW.
+
+Error-bound change
+------------------
+
+The change was rebuilt on this database (``make bound-db`` within the run):
+37,085 standard cells, 687,609 um2 without fill by ``scripts/tree_cells.tcl``
+(which read 664,707 um2 on the frozen database, where sign-off reads
+666,760), 2,106 clock tree cells, 1,241 delay cells.
