@@ -60,3 +60,16 @@ The change was rebuilt on this database (``make bound-db`` within the run):
 37,085 standard cells, 687,609 um2 without fill by ``scripts/tree_cells.tcl``
 (which read 664,707 um2 on the frozen database, where sign-off reads
 666,760), 2,106 clock tree cells, 1,241 delay cells.
+
+``signoff run signoff/woodchuck_eco.toml -j 8 --only
+placement,frozen,power,goals``, run by hand in the run's folder while the
+change's full sign-off was still running, passed placement, frozen and
+power and 6 of the 7 goals items; the seventh, the bench figure, was not
+measured by that partial run::
+
+    figures: die_area_um2=6.4516e+06 core_area_um2=3.292e+06
+    cell_area_um2=6.8981e+05 power_mw=85.401
+
+Both goals are met at the change: 689,810 um2 against at most 690,000 and
+85.40 mW against at most 86.0. The area goal's pending row was taken out
+after this run; the release commit 95e73d4 still has it.

@@ -147,18 +147,21 @@ pins share tie cells on the placed database (about 12,900 um2), so that
 no register moves (specification, Clock trees).
 
 The error-bound change in run r28 was rebuilt on the new frozen database
-(37,085 standard cells, 687,609 um2 without fill by
-`scripts/tree_cells.tcl`, which counted 2,053 um2 less than sign-off's
-figure on the frozen database; 2,106 clock tree cells). Its full sign-off,
-own checks and hand-off had not ended when this README was written; run
-r28's record says what of them was run (runs/r28_release.rst). In run r26
-the change signed off `OPEN: routing, goals` (area 701,877 um2; power
-85.25 mW met its goal), and its clock tree report failed the insertion
+(37,085 standard cells, 2,106 clock tree cells). Sign-off's own size,
+power, placement and frozen checks and its goals, run on its own on that
+database (`signoff run signoff/woodchuck_eco.toml --only
+placement,frozen,power,goals`), read 689,810 um2 of standard cells against
+at most 690,000 and 85.40 mW against at most 86.0: both goals are met, so
+the area goal's pending row is taken out. That partial run's goals item
+passed 6 of 7, the seventh being the bench figure, which it did not run.
+The change's full sign-off, own checks and hand-off had not ended when this
+README was written; run r28's record says what of them was run
+(runs/r28_release.rst). In run r26 the change signed off `OPEN: routing,
+goals` (area 701,877 um2), and its clock tree report failed the insertion
 delay alone (3.118 ns).
 
-Open in Release 1.1: the error-bound change's sign-off, own checks and
-clock tree report on run r28's database, which were not finished (above),
-and its area goal, whose pending row stands until a sign-off reads it. The pixel capture registers stay at the
+Open in Release 1.1: the error-bound change's full sign-off, own checks and
+hand-off on run r28's database, which were not finished (above). The pixel capture registers stay at the
 balanced `pix_clk` insertion, the earliest branch that the plan allows: an
 early branch of their own (trials t26 and t27, run r27) took the pixel
 inputs' delay cells from 176 to 139 but needed 46 to 87 on the paths out
