@@ -73,3 +73,20 @@ measured by that partial run::
 Both goals are met at the change: 689,810 um2 against at most 690,000 and
 85.40 mW against at most 86.0. The area goal's pending row was taken out
 after this run; the release commit 95e73d4 still has it.
+
+The change's clock tree report on its own sign-off's SPEF (run by hand on
+its final database once that sign-off had written the SPEF) passes every
+limit::
+
+    LIMIT core_skew       core_clk    0.260   0.500 PASS
+    LIMIT core_insertion  core_clk    2.920   3.000 PASS
+    LIMIT core_lane_skew  lane0       0.182   0.300 PASS
+    LIMIT core_lane_skew  lane1       0.173   0.300 PASS
+    LIMIT core_lane_skew  lane2       0.144   0.300 PASS
+    LIMIT core_lane_skew  lane3       0.216   0.300 PASS
+    LIMIT pix_skew        pix_clk     0.136   0.300 PASS
+    LIMIT head_skew       head_clk    0.104   0.300 PASS
+    PASS: every figure within the plan's limits
+
+with SRAM leads of 0.550 to 0.655 ns against the lane's earliest register
+and 0.694 to 0.837 ns against its latest.

@@ -154,14 +154,18 @@ placement,frozen,power,goals`), read 689,810 um2 of standard cells against
 at most 690,000 and 85.40 mW against at most 86.0: both goals are met, so
 the area goal's pending row is taken out. That partial run's goals item
 passed 6 of 7, the seventh being the bench figure, which it did not run.
-The change's full sign-off, own checks and hand-off had not ended when this
-README was written; run r28's record says what of them was run
+Its clock tree report on its own sign-off's SPEF (run by hand) passes every
+limit: insertion 2.920 ns, lanes 0.14 to 0.22 ns, 0.26 ns over all
+registers, SRAM leads 0.55 to 0.66 / 0.69 to 0.84 ns. The change's full
+sign-off, own checks and hand-off had not ended when this README was
+written; run r28's record says what of them was run
 (runs/r28_release.rst). In run r26 the change signed off `OPEN: routing,
 goals` (area 701,877 um2), and its clock tree report failed the insertion
 delay alone (3.118 ns).
 
-Open in Release 1.1: the error-bound change's full sign-off, own checks and
-hand-off on run r28's database, which were not finished (above). The pixel capture registers stay at the
+Both clock tree reports pass. Open in Release 1.1: the error-bound
+change's full sign-off, own checks and hand-off on run r28's database,
+which were not finished (above). The pixel capture registers stay at the
 balanced `pix_clk` insertion, the earliest branch that the plan allows: an
 early branch of their own (trials t26 and t27, run r27) took the pixel
 inputs' delay cells from 176 to 139 but needed 46 to 87 on the paths out
