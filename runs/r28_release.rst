@@ -90,3 +90,9 @@ limit::
 
 with SRAM leads of 0.550 to 0.655 ns against the lane's earliest register
 and 0.694 to 0.837 ns against its latest.
+
+The change's full sign-off in this run had passed every check that had
+ended by 16:41 (among them rtl, frozen, macros, power, ir, clocks, sdc,
+exceptions, gatesim and mutants), with routing open on its ``tool:`` row
+alone; its LVS and DRC, its own checks and the hand-off were still running
+when the session stopped, so this run gives no verdict for the change.
