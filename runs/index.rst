@@ -303,3 +303,14 @@ over the core.
      - 0
      - 0.667
      - `r28 <r28_release.rst>`_
+   * - r29
+     - Release 1.1 run (42c44b1), make signoff from a clean clone: both
+       final databases equal to run r28's; frozen chip OPEN on the routing
+       tool row alone, own checks and clock tree report pass
+     - +0.380
+     - 0
+     - +0.057
+     - 0
+     - 0
+     - 0.667
+     - `r29 <r29_release.rst>`_

@@ -1,18 +1,18 @@
 name,figure,value
 woodchuck,bench_mpixel_per_s,99.9
-woodchuck,cell_area_um2,678825
+woodchuck,cell_area_um2,666759
 woodchuck,core_area_um2,3.29205e+06
 woodchuck,die_area_um2,6.4516e+06
 woodchuck,excepted_endpoints,204
 woodchuck,exceptions,26
-woodchuck,hold_slack_ns,0.05204
+woodchuck,hold_slack_ns,0.057129
 woodchuck,max_delays_ns,8
 woodchuck,period_ns,8.695
-woodchuck,power_mw,84.6066
-woodchuck,setup_slack_ns,0.411608
+woodchuck,power_mw,84.7606
+woodchuck,setup_slack_ns,0.380181
 woodchuck,synth_cells,27213
 woodchuck,timed_endpoints,43224
-woodchuck,wire_length_um,2.23942e+06
+woodchuck,wire_length_um,2.22697e+06
 woodchuck_eco,bench_mpixel_per_s,99.9
 woodchuck_eco,cell_area_um2,701877
 woodchuck_eco,core_area_um2,3.29205e+06
