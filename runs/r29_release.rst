@@ -17,7 +17,10 @@ The run repeats run r28 exactly: its placed database has run r24's MD5
 (frozen ``repair/6_final.odb`` ad52a1d9…, error-bound change
 ``bound/6_final.odb`` f7b86a87…). The sealed GDS files differ in their
 bytes (their headers carry the date), not in what was built from the
-databases.
+databases. The run's layout picture and clock tree picture
+(``build/flow/woodchuck_route.png``, ``build/clock_tree/clock_tree.png``)
+are byte-equal to run r28's, so this record points to those
+(``r28_route.png``, ``r28_clock_tree.png``) and keeps no copy.
 
 Frozen chip
 -----------
@@ -72,5 +75,33 @@ that run r28 had not finished.
 Error-bound change
 ------------------
 
-The change's sign-off, own checks and the hand-off of both configurations
-were running when this part of the record was written (from 22:04).
+The change was rebuilt on the frozen database within the run (``make
+bound-db``; final database byte-equal to run r28's). ``SIGNOFF OPEN
+woodchuck_eco (not signed off): 28 passed; open: routing``, the routing
+``top_layer`` ``tool:`` row alone; LVS (3,916 s), DRC (5,494 s) and the
+goals (7 of 7, both the power and the area goal met) passed::
+
+    figures: bench_mpixel_per_s=99.9 synth_cells=29083 die_area_um2=6.4516e+06
+    core_area_um2=3.292e+06 cell_area_um2=6.8981e+05 wire_length_um=2.4394e+06
+    power_mw=85.401 period_ns=8.695 setup_slack_ns=0.34271 hold_slack_ns=0.054513
+    timed_endpoints=43503 exceptions=26 excepted_endpoints=204 max_delays_ns=8
+
+The standard-cell area is 689,813 um2 against at most 690,000 (187 um2 to
+spare). The change's own checks passed: scan shift simulation (3,068
+shifts), both four-state simulations, current density (worst ratio 0.213),
+pad current (0.098 of the limit), utilization (56.5% against 55.8 +/- 3%),
+every floorplan item with the frozen outline, pads and macros, and its
+clock tree report with run r28's figures (insertion 2.920 ns, lanes 0.144
+to 0.216 ns, 0.260 ns over all registers, ``pix_clk`` 0.136 ns,
+``head_clk`` 0.104 ns, SRAM leads 0.550 to 0.655 / 0.694 to 0.837 ns).
+
+Hand-off
+--------
+
+The views of both configurations were written (``build/views/woodchuck``
+and ``build/views/woodchuck_eco``: GDS, LEF, netlist, Liberty and SPEF per
+corner, SDC per mode); the pad list and bond diagram regenerated from each
+final database equal ``doc/pad_list.rst`` and ``doc/bond_diagram.svg``;
+the report excerpts are in ``r29_reports.txt``. ``make signoff`` ended with
+exit 0 at 23:40 (6 h 19 min, of which the two sign-offs' DRC took 1.5 h
+each and the change's part ran after the frozen chip's).

@@ -14,16 +14,16 @@ woodchuck,synth_cells,27213
 woodchuck,timed_endpoints,43224
 woodchuck,wire_length_um,2.22697e+06
 woodchuck_eco,bench_mpixel_per_s,99.9
-woodchuck_eco,cell_area_um2,701877
+woodchuck_eco,cell_area_um2,689813
 woodchuck_eco,core_area_um2,3.29205e+06
 woodchuck_eco,die_area_um2,6.4516e+06
 woodchuck_eco,excepted_endpoints,204
 woodchuck_eco,exceptions,26
-woodchuck_eco,hold_slack_ns,0.053151
+woodchuck_eco,hold_slack_ns,0.054513
 woodchuck_eco,max_delays_ns,8
 woodchuck_eco,period_ns,8.695
-woodchuck_eco,power_mw,85.2516
-woodchuck_eco,setup_slack_ns,0.334637
+woodchuck_eco,power_mw,85.4014
+woodchuck_eco,setup_slack_ns,0.342713
 woodchuck_eco,synth_cells,29083
 woodchuck_eco,timed_endpoints,43503
-woodchuck_eco,wire_length_um,2.46113e+06
+woodchuck_eco,wire_length_um,2.43941e+06

@@ -7,7 +7,7 @@ pixel at 115 MHz, and the codes leave on a 16-bit port to the printhead
 driver. Each lane sits against its three SRAMs (error line, decision line and
 overlap table). The chip is one flat level with an 80-pad ring.
 
-![routed chip](runs/r16_route.png)
+![routed chip](runs/r28_route.png)
 
 ## Status
 
@@ -28,8 +28,10 @@ section now plans the trees (small buffers, the clock gates and SRAM clocks
 fed by a trunk of our own, early branches padded at the tree stage and on
 global routes), the base flow builds them, and `make clock-report` judges
 them against the plan's limits. Run r22 holds the trials that led there,
-and Release 1.1 (below, run r28) is the result: the frozen chip meets both
-goals and every clock tree limit (insertion delay 2.887 ns against 3.0 ns).
+and Release 1.1 (below, run r29 of commit 42c44b1) is the result: both
+configurations give `SIGNOFF OPEN` on the routing `tool:` row alone and
+meet both goals and every clock tree limit (insertion delay 2.887 ns and
+2.920 ns against 3.0 ns).
 
 Closed in Release 1.0: every target of the tables below, for both databases; the change's
 function, bench runs, coverage and mutants; the hand-off views, pad list
@@ -78,7 +80,7 @@ square (6,451,600 um2, the outline goal), as in every run since r06.
 |---|---|---|
 | base route far from closure | routed database before the repair stage at +0.171 ns setup at slow with 19 slew or capacitance pins over (targets -0.3 ns and 20), against -1.415 ns and 120 in the baseline r11: estimates on this chip's fitted wire parasitics, the scan enable and test mode trees repaired at global route, the drop outputs out of the tree and global-route repairs; the repair stage changed 399 cells, most of them hold buffers for its own margin | r12 trials, r15, r16 |
 | supply feed | a strap from every core supply pad to its ring, the IR analysis fed there: 0.25% VDD and 0.22% VSS, pad straps at most 0.111 of their DC limit (west VDD pad, 24.5 mA) | r13, r15 |
-| clock trees | Release 1.0: `make clock-report` at every corner, `core_clk` skew 1.40 ns over all sinks at slow, 0.68 to 1.17 ns within a lane. Release 1.1: the planned tree (specification, Clock trees), 0.14 to 0.19 ns within a lane, 0.23 ns over all registers and 2.887 ns insertion at slow (run r28); the report fails the database above the plan's limits, and failed Release 1.0's tree (21 figures over, run r22) | r13, r15, r22, r23, r25, r26, r27, r28 |
+| clock trees | Release 1.0: `make clock-report` at every corner, `core_clk` skew 1.40 ns over all sinks at slow, 0.68 to 1.17 ns within a lane. Release 1.1: the planned tree (specification, Clock trees), 0.14 to 0.19 ns within a lane, 0.23 ns over all registers and 2.887 ns insertion at slow (run r28); the report fails the database above the plan's limits, and failed Release 1.0's tree (21 figures over, run r22) | r13, r15, r22, r23, r25, r26, r27, r28, r29 |
 | names | the frozen chip's repair stage is `repair` (variant, scripts, target), the error-bound change is `bound` with `signoff/woodchuck_eco.toml` | r13 on |
 
 ## Error-bound change
@@ -112,15 +114,30 @@ byte.
 ## Release 1.1
 
 Release 1.1 is the planned clock tree on the same RTL, outline, pads, macros
-and constraints. Its release run is r28 (runs/r28_release.rst, `make
-signoff` in a clean clone of commit 95e73d4), after runs r27
-(runs/r27_release.rst, commit 3034d34, with trials t24 to t27), r26
-(runs/r26_release.rst, commit aad4ac1), r24 (runs/r24_release.rst, commit
-89a660d) and r23 (runs/r23_release_attempt.rst, commit 9cff131), whose
-findings it carries; the trials between r24 and r26 are in
-runs/r25_insertion_trials.rst. For the frozen chip:
+and constraints. Its release run is r29 (runs/r29_release.rst, `make
+signoff` in a clean clone of commit 42c44b1, with an empty home, at the
+pinned 8 threads, in 6 h 19 min), which repeated run r28 (runs/r28_release.rst,
+commit 95e73d4) exactly: both final databases are byte-equal to run r28's.
+Commit 42c44b1 differs from 95e73d4 in documents, run records and the
+pending list alone. The runs before it were r27 (runs/r27_release.rst,
+commit 3034d34, with trials t24 to t27), r26 (runs/r26_release.rst, commit
+aad4ac1), r24 (runs/r24_release.rst, commit 89a660d) and r23
+(runs/r23_release_attempt.rst, commit 9cff131), whose findings it carries;
+the trials between r24 and r26 are in runs/r25_insertion_trials.rst.
 
-| figure | Release 1.0 (run r20) | run r26 | Release 1.1 (run r28) |
+![Release 1.1 layout](runs/r28_route.png)
+![Release 1.1 clock trees](runs/r28_clock_tree.png)
+
+In run r29 (sign-off 1.6d):
+
+- frozen chip: `SIGNOFF OPEN woodchuck (not signed off): 27 passed; open:
+  routing`;
+- error-bound change: `SIGNOFF OPEN woodchuck_eco (not signed off): 28 passed; open: routing`, with every goal item passed (7 of 7);
+- own checks and hand-off: every own check of both (scan shift, four-state, current density, pad current, utilization, floorplan, clock tree report) and the hand-off (views, pad check, report excerpts in runs/r29_reports.txt) passed; `make signoff` exited 0.
+
+The frozen chip:
+
+| figure | Release 1.0 (run r20) | run r26 | Release 1.1 (runs r28, r29) |
 |---|---|---|---|
 | sign-off | OPEN, routing `tool:` row | OPEN, routing `tool:` row | OPEN, routing `tool:` row |
 | setup at slow, functional | +0.168 ns | +0.412 ns | +0.380 ns |
@@ -137,43 +154,44 @@ runs/r25_insertion_trials.rst. For the frozen chip:
 | SRAM clock lead against the lane's earliest / latest register (at least 0.05 / at most 1.0 ns) | -0.37 to +0.22 ns / not recorded | 0.59 to 0.72 / 0.76 to 0.95 ns | 0.56 to 0.66 / 0.70 to 0.81 ns |
 | DRC, LVS, equivalence | clean, proven | clean, proven | clean, proven |
 
-The clock figures are `make clock-report` on sign-off's SPEF at slow, run
-by hand on each run's final database. Between r26 and r28: the repair on
-the routed database clones a slow leaf's buffer in place of a `buf_16` in
-series (design review, row C5; r27: 3.051 ns); a `buf_16` root buffer
-beside the `core_clk` pad takes the pad's loads, which it drove over about
-1 mm of wire at 0.5 to 0.7 ns of slew (row C9); and the SRAMs' constant
-pins share tie cells on the placed database (about 12,900 um2), so that
-no register moves (specification, Clock trees).
+The clock figures are `make clock-report` on sign-off's SPEF at slow,
+within `make signoff` in run r29, and by hand on the final databases in
+the runs before it. Between
+r26 and r28: the repair on the routed database clones a slow leaf's buffer
+in place of a `buf_16` in series (design review, row C5; r27: 3.051 ns); a
+`buf_16` root buffer beside the `core_clk` pad takes the pad's loads, which
+it drove over about 1 mm of wire at 0.5 to 0.7 ns of slew (row C9); and the
+SRAMs' constant pins share tie cells on the placed database (about 12,900
+um2), so that no register moves (specification, Clock trees).
 
-The error-bound change in run r28 was rebuilt on the new frozen database
-(37,085 standard cells, 2,106 clock tree cells). Sign-off's own size,
-power, placement and frozen checks and its goals, run on its own on that
-database (`signoff run signoff/woodchuck_eco.toml --only
-placement,frozen,power,goals`), read 689,810 um2 of standard cells against
-at most 690,000 and 85.40 mW against at most 86.0: both goals are met, so
-the area goal's pending row is taken out. That partial run's goals item
-passed 6 of 7, the seventh being the bench figure, which it did not run.
-Its clock tree report on its own sign-off's SPEF (run by hand) passes every
-limit: insertion 2.920 ns, lanes 0.14 to 0.22 ns, 0.26 ns over all
-registers, SRAM leads 0.55 to 0.66 / 0.69 to 0.84 ns. The change's full
-sign-off, own checks and hand-off had not ended when this README was
-written; run r28's record says what of them was run
-(runs/r28_release.rst). In run r26 the change signed off `OPEN: routing,
-goals` (area 701,877 um2), and its clock tree report failed the insertion
-delay alone (3.118 ns).
+The error-bound change, rebuilt by `make signoff` on the new frozen
+database (37,085 standard cells, 2,106 clock tree cells):
 
-Both clock tree reports pass. Open in Release 1.1: the error-bound
-change's full sign-off, own checks and hand-off on run r28's database,
-which were not finished (above). The pixel capture registers stay at the
-balanced `pix_clk` insertion, the earliest branch that the plan allows: an
-early branch of their own (trials t26 and t27, run r27) took the pixel
-inputs' delay cells from 176 to 139 but needed 46 to 87 on the paths out
-of the capture registers, for 1,226 to 1,266 delay cells in all against
-1,229 (design review, row C10). The routing `tool:` row stands as in
-Release 1.0; sign-off 1.6d fails its `top_layer` item on the same 60 ports
-at their bond pads (run r27). Release 1.0 is rebuilt with `git checkout
-9945f4f && make signoff`.
+| figure | Release 1.0 (run r20) | run r26 | Release 1.1 (runs r28, r29) |
+|---|---|---|---|
+| sign-off | OPEN, routing `tool:` row | OPEN, routing `tool:` row and area goal | OPEN, routing `tool:` row |
+| setup at slow, functional | +0.168 ns | +0.335 ns | +0.343 ns |
+| hold, every mode and corner | +0.063 ns | +0.053 ns | +0.055 ns |
+| power at typical (goal at most 86.0 mW) | 94.76 mW | 85.25 mW | 85.40 mW |
+| standard-cell area (goal at most 690,000 um2) | 754,386 um2 | 701,877 um2 | 689,813 um2 |
+| `core_clk` skew within a lane / over all registers | not recorded | 0.16 to 0.25 / 0.41 ns | 0.14 to 0.22 / 0.26 ns |
+| `core_clk` insertion delay (limit 3.0 ns) | not recorded | 3.118 ns | 2.920 ns |
+| `pix_clk`, `head_clk` skew (limit 0.30 ns) | not recorded | 0.136, 0.092 ns | 0.136, 0.104 ns |
+| DRC, LVS, equivalence | clean, proven | clean, proven | clean, proven |
+
+The area goal at the change is met by 187 um2 only.
+
+Both clock tree reports pass. Open in Release 1.1: the routing `tool:` row
+at both configurations, as in Release 1.0; sign-off 1.6d fails its
+`top_layer` item on the same 60 ports at their bond pads (tried again in
+runs r27 and r29). The pixel capture registers stay at the balanced
+`pix_clk` insertion, the earliest branch that the plan allows: an early
+branch of their own (trials t26 and t27, run r27) took the pixel inputs'
+delay cells from 176 to 139 but needed 46 to 87 on the paths out of the
+capture registers, for 1,226 to 1,266 delay cells in all against 1,229
+(design review, row C10). Release 1.1 is rebuilt with `git checkout
+42c44b1 && make signoff`, and Release 1.0 with `git checkout 9945f4f &&
+make signoff`.
 
 ## Release 1.0
 
