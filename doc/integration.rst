@@ -58,19 +58,22 @@ supply pads' side.
 Clocks and reset on the board
 -----------------------------
 
-``pix_clk`` must run whenever ``rst_n`` is high, because ``host_pause`` and
-``host_error`` are registered on it. ``head_clk`` may stop, and the chip then
-holds the drop codes and pauses the image controller. ``core_clk`` may start
-after ``rst_n`` rises: the pixel port stays paused until the core has left
-reset. No clock needs a relation to another.
+``pix_clk`` may start after ``rst_n`` rises, and the pixel side then stays in
+reset with ``host_pause`` at 1. Once running, it does not stop while ``rst_n``
+is high, because ``host_pause`` and ``host_error`` are registered on it.
+``head_clk`` may stop, and the chip then holds the drop codes and pauses the
+image controller. ``core_clk`` may start after ``rst_n`` rises: the pixel port
+stays paused until the core has left reset. No clock needs a relation to
+another.
 
 Host and head driver
 --------------------
 
 The image controller may send at most 12 words after it sees ``host_pause``
-at 1, counted from its first rising ``pix_clk`` edge with the flag high. The
-head driver samples ``drop_d`` and ``drop_valid`` on the rising edge of
-``drop_clk`` and needs 3.5 ns of setup and 1.0 ns of hold there.
+at 1, counted from its first rising ``pix_clk`` edge with the flag high, the
+word taken at that edge included. The head driver samples ``drop_d`` and
+``drop_valid`` on the rising edge of ``drop_clk`` and needs 3.5 ns of setup
+and 1.0 ns of hold there.
 
 Error-bound revision
 --------------------

@@ -27,8 +27,10 @@ specification, section Pad ring.
    * - ``pix_clk``
      - in
      - (clock)
-     - Pixel clock forwarded by the image controller, 100 MHz, free-running
-       whenever ``rst_n`` is high.
+     - Pixel clock forwarded by the image controller, 100 MHz. It may start
+       after ``rst_n`` rises, and the pixel side then stays in reset with
+       ``host_pause`` at 1. Once running, it does not stop while ``rst_n`` is
+       high.
    * - ``pix_valid``
      - in
      - ``pix_clk``
@@ -112,12 +114,13 @@ Flow control on the pixel port
 * the pixel side is in the overflow state (see Errors).
 
 From the first rising edge of ``pix_clk`` at which ``host_pause`` is 1 at the
-pin, the image controller may send at most 12 more words. With this limit the
-FIFO never overflows: the count of 16 is reached with at most two more words
-already captured, and 16 entries remain free. A word offered while the pixel
-side is in reset is not taken. A word offered while the core-ready level is 0
-is discarded without an error. After reset the image controller waits for
-``host_pause`` to fall before its first word.
+pin, the image controller may send at most 12 more words, the word taken at
+that edge included. With this limit the FIFO never overflows: the count of
+16 is reached with at most two more words already captured, and 16 entries
+remain free. A word offered while the pixel side is in reset is not taken. A
+word offered while the core-ready level is 0 is discarded without an error.
+After reset the image controller waits for ``host_pause`` to fall before its
+first word.
 
 Overflow
 ~~~~~~~~
@@ -218,7 +221,8 @@ applies to both revisions.
      - MEDIA
      - 1:0
      - 0
-     - Media select, the top two bits of the overlap-table index.
+     - Media select, the top two bits of the overlap-table index. Bits 15:2
+       of the value are ignored.
    * - 0x03
      - WIDTH
      - 11:0
@@ -301,7 +305,7 @@ ERROR_CLEAR write or by reset.
      - no payload is read
    * - MEDIA or WIDTH write while a page is open
      - write ignored
-   * - WIDTH write of 0 or above 2560
+   * - WIDTH write whose bits 11:0 are 0 or above 2560
      - write ignored
    * - page start while a page is open
      - ignored, the page stays open
@@ -317,6 +321,15 @@ ERROR_CLEAR write or by reset.
      - ignored, one word long
 
 A skipped payload is read and dropped word by word, so the framing is kept.
+
+An error surely reaches ``host_error``, for at least one ``pix_clk`` cycle,
+when at least one other word (a no-operation header will do) lies between the
+last word of the packet that sets it and the ERROR_CLEAR. The core flag is
+then set for at least two core cycles (17.4 ns), longer than a ``pix_clk``
+period, so the synchronizer on ``pix_clk`` cannot miss it. Idle ``pix_clk``
+edges between the two packets do not count, because both packets can wait in
+the pixel FIFO and be read in consecutive core cycles. An ERROR_CLEAR in the
+very next word can hide the error.
 
 Drop port
 ---------
@@ -391,10 +404,11 @@ reset until its clock runs.
 
 First access after a reset ends:
 
-* Pixel port: ``host_pause`` falls at the earliest three ``pix_clk`` edges
-  after both the pixel side and the core side have left reset. A word offered
-  at an earlier edge is discarded without an error. The first word offered
-  at the edge after ``host_pause`` is seen at 0 is taken.
+* Pixel port: ``host_pause`` falls at the third ``pix_clk`` edge after both
+  the pixel side and the core side have left reset, or at the fourth when the
+  core side leaves reset just before a ``pix_clk`` edge. A word offered at an
+  earlier edge is discarded without an error. The first word offered at the
+  edge after ``host_pause`` is seen at 0 is taken.
 * Drop port: the first word can be sent at the third ``head_clk`` edge after
   the head side leaves reset, if ``head_ready`` has been 1 throughout.
 * Core: the first packet word is read as a header. A page start before a

@@ -715,8 +715,8 @@ next: eleven for the lanes to drain and write back, one to bring their idle
 flags to the distributor, and four for the first prefetch of the new row. A row of ``W`` pixels arrives in ``W`` + 1
 input words, so the input port carries ``W`` / (``W`` + 1) of 100 Mpixel/s,
 above 99 Mpixel/s from ``W`` = 100 up. The core keeps up when
-(``W`` + 17) / 115 MHz is less than (``W`` + 1) / 100 MHz, which holds from
-``W`` = 106 up. Narrower rows are limited by the gap, and ``host_pause``
+(``W`` + 15) / 115 MHz is less than (``W`` + 1) / 100 MHz, which holds from
+``W`` = 93 up. Narrower rows are limited by the gap, and ``host_pause``
 then holds the image controller back.
 
 Test
