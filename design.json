@@ -6,6 +6,7 @@
     "rtl/wc_clock_gate.sv",
     "rtl/wc_clock_mux.sv",
     "rtl/wc_clock_invert.sv",
+    "rtl/wc_scan_enable.sv",
     "rtl/wc_scan_out.sv",
     "rtl/wc_async_fifo.sv",
     "rtl/wc_pix_port.sv",
@@ -70,7 +71,7 @@
       "+test=overflow",
       "+test=table_in_page",
       "+test=late_core_clk",
-      "+test=errors",
+      "+test=errors +scan_en=1",
       "+test=resets",
       "+test=abort",
       "+test=first_page_unloaded"

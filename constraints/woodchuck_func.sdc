@@ -15,7 +15,9 @@ create_clock -name core_clk -period 8.695 [get_ports core_clk]
 create_clock -name pix_clk -period 10.0 [get_ports pix_clk]
 
 # Head clock
-create_clock -name head_clk -period 10.0 [get_ports head_clk]
+# head_clk may be high for 4.8 to 5.2 ns of its period. The shortest high time
+# is drawn here, since drop_clk rising ends the setup window of the drop port.
+create_clock -name head_clk -period 10.0 -waveform {0 4.8} [get_ports head_clk]
 
 # Forwarded drop clock
 # drop_clk is head_clk inverted at its own pad, so the head driver samples at
@@ -38,10 +40,11 @@ if { [info exists ::clock_tree_built] && $::clock_tree_built } {
   # real pad and tree delays of drop_clk.
   unset_clock_latency -source [get_clocks drop_clk]
 } else {
-  # Until the tree is built, drop_clk gets the delay of its inverter and output
-  # pad at the slow corner, which the ideal head_clk at the output registers
-  # lacks. Without it, repair would chase a 4 ns setup miss on every drop output.
-  set_clock_latency -source 4.7 [get_clocks drop_clk]
+  # Until the tree is built, drop_clk gets the delay of its delay cells,
+  # inverter and output pad at the slow corner, which the ideal head_clk at the
+  # output registers lacks. Without it, repair would chase a setup miss of
+  # several ns on every drop output.
+  set_clock_latency -source 6.5 [get_clocks drop_clk]
 }
 
 # Board
@@ -55,9 +58,24 @@ set_input_delay -clock pix_clk -max 4.0 $pixel_inputs
 set_input_delay -clock pix_clk -min 1.0 $pixel_inputs
 
 # Drop output port
+# The head driver needs 3.5 ns setup and 1.0 ns hold at its pins, and each pin
+# may carry any board load from 1 to 10 pF, while every port is loaded with
+# 10 pF above. Over that range the output pad's rise delay spreads by the
+# figure below (kit Liberty of sg13g2_IOPadOut16mA at each corner), so setup
+# allows for a drop_clk that much earlier and hold for data that much earlier.
+# Hold also takes the 0.4 ns by which the low time of head_clk can be shorter
+# than the waveform's.
+set pad_spread [dict create slow 1.67 typical 1.10 fast 0.78]
+set pad_corner slow
+if { [info exists ::SIGNOFF_ROLE] } {
+  set pad_corner $::SIGNOFF_ROLE
+} elseif { [info exists ::env(SIGNOFF_ROLE)] } {
+  set pad_corner $::env(SIGNOFF_ROLE)
+}
+set drop_spread [dict get $pad_spread $pad_corner]
 set drop_outputs [get_ports {drop_valid drop_d[*]}]
-set_output_delay -clock drop_clk -max 3.5 $drop_outputs
-set_output_delay -clock drop_clk -min -1.0 $drop_outputs
+set_output_delay -clock drop_clk -max [expr {3.5 + $drop_spread}] $drop_outputs
+set_output_delay -clock drop_clk -min [expr {-1.0 - $drop_spread - 0.4}] $drop_outputs
 
 # Chip reset
 # rst_n is asserted asynchronously and released through a two-flop reset

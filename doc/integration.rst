@@ -73,7 +73,10 @@ The image controller may send at most 12 words after it sees ``host_pause``
 at 1, counted from its first rising ``pix_clk`` edge with the flag high, the
 word taken at that edge included. The head driver samples ``drop_d`` and
 ``drop_valid`` on the rising edge of ``drop_clk`` and needs 3.5 ns of setup
-and 1.0 ns of hold there.
+and 1.0 ns of hold there. This holds for any board load from 1 to 10 pF on
+each of these pins, in any mix, when ``head_clk`` is high for 4.8 to 5.2 ns
+of its period. The output pads' Liberty tables start at 1 pF, so lighter
+loads are not timed.
 
 Error-bound revision
 --------------------

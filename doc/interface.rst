@@ -60,7 +60,8 @@ specification, section Pad ring.
    * - ``head_clk``
      - in
      - (clock)
-     - Head driver clock, 100 MHz, asynchronous to the other clocks.
+     - Head driver clock, 100 MHz, high for 4.8 to 5.2 ns of each period
+       (48% to 52%), asynchronous to the other clocks.
    * - ``head_ready``
      - in
      - async

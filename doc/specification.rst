@@ -334,7 +334,7 @@ steps at the clock tree stage and padded once more on the global routes.
      - 71 free registers, 32 pixel FIFO words (32 each)
    * - ``head_clk``
      - 40 registers
-     - free, and the ``drop_clk`` inverter
+     - free, and the ``drop_clk`` delay cells and inverter
 
 Before anything else the tree stage gives ``core_clk`` a root buffer: a
 ``sg13g2_buf_16`` on the core's edge beside the pad's core-side pin takes
@@ -701,7 +701,14 @@ Budgets
      - data valid 1.0 to 4.0 ns after the ``pix_clk`` edge at the pins
    * - drop output
      - 3.5 ns setup and 1.0 ns hold at the head driver's pins, against
-       ``drop_clk``
+       ``drop_clk`` rising, which comes one ``head_clk`` high time (4.8 to
+       5.2 ns) after the data leave. Any pin may carry 1 to 10 pF, over
+       which the output pad's delay spreads by 1.67 ns, so ``drop_clk`` can
+       reach the driver 1.67 ns earlier than the data for setup and the data
+       1.67 ns earlier than ``drop_clk`` for hold. That leaves a window of
+       about 1.0 ns after uncertainty and derates. Three delay cells ahead of
+       the ``drop_clk`` inverter (about 1.8 ns) place ``drop_clk`` in its
+       middle.
    * - crossings and asynchronous inputs
      - 8.0 ns maximum delay
 
@@ -724,7 +731,10 @@ Test
 
 Every register is a scan flop (``sg13g2_sdfrbpq_1``) on one of four chains of
 about equal length, from ``pix_d[3:0]`` to ``drop_d[3:0]``. Clock gates are
-``sg13g2_slgcp_1`` with their test enable on ``scan_en``. A chain that passes
+``sg13g2_slgcp_1``. The scan flops' scan enable and the clock gates' test
+enable are one net, ``scan_en`` AND ``test_mode`` from one gate in the core
+(``wc_scan_enable``), so ``scan_en`` has no effect while ``test_mode`` is 0
+and may then sit at either level. A chain that passes
 between clock trees gets a lockup latch, and no chain ends on the first stage
 of a synchronizer.
 

@@ -1,6 +1,6 @@
 --- a/rtl/wc_core.sv
 +++ b/rtl/wc_core.sv
-@@ -124,6 +124,7 @@
+@@ -135,6 +135,7 @@
    logic                   config_event;
    logic [1:0]             media;
    logic [11:0]            width;
@@ -8,7 +8,7 @@
    logic [LANES-1:0]       table_write;
    logic [LANES-1:0][7:0]  table_index;
    logic [LANES-1:0][63:0] table_data;
-@@ -149,6 +150,7 @@
+@@ -160,6 +161,7 @@
      .config_event (config_event),
      .media        (media),
      .width        (width),
@@ -16,7 +16,7 @@
      .error        (core_error),
      .table_write  (table_write),
      .table_index  (table_index),
-@@ -216,6 +218,7 @@
+@@ -227,6 +229,7 @@
      .issue_row_end   (issue_row_end[0]),
      .row_begin       (row_begin[0]),
      .media           (media),
@@ -24,7 +24,7 @@
      .table_write     (table_write[0]),
      .table_index     (table_index[0]),
      .table_data      (table_data[0]),
-@@ -240,6 +243,7 @@
+@@ -251,6 +254,7 @@
      .issue_row_end   (issue_row_end[1]),
      .row_begin       (row_begin[1]),
      .media           (media),
@@ -32,7 +32,7 @@
      .table_write     (table_write[1]),
      .table_index     (table_index[1]),
      .table_data      (table_data[1]),
-@@ -265,6 +269,7 @@
+@@ -276,6 +280,7 @@
        .issue_row_end   (issue_row_end[2]),
        .row_begin       (row_begin[2]),
        .media           (media),
@@ -40,7 +40,7 @@
        .table_write     (table_write[2]),
        .table_index     (table_index[2]),
        .table_data      (table_data[2]),
-@@ -291,6 +296,7 @@
+@@ -302,6 +307,7 @@
        .issue_row_end   (issue_row_end[3]),
        .row_begin       (row_begin[3]),
        .media           (media),

@@ -46,6 +46,17 @@ module wc_core #(
     .clk_out  (head_clock)
   );
 
+  // Scan enable
+  // scan_en may sit at any level while test_mode is 0, so the clock gates and
+  // scan flops take it only through test_mode.
+  logic scan_enable;
+
+  wc_scan_enable u_scan_enable (
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .enable    (scan_enable)
+  );
+
   // Reset synchronizers
   wc_reset_sync u_reset_pix (
     .clk       (pix_clock),
@@ -97,7 +108,7 @@ module wc_core #(
     .WIDTH (32),
     .DEPTH (32)
   ) u_pix_fifo (
-    .scan_en          (scan_en),
+    .scan_en          (scan_enable),
     .write_clk        (pix_clock),
     .write_rst_n      (pix_rst_n),
     .write_enable     (pix_fifo_write),
@@ -134,7 +145,7 @@ module wc_core #(
   ) u_parser (
     .clk          (core_clk),
     .rst_n        (core_rst_n),
-    .scan_en      (scan_en),
+    .scan_en      (scan_enable),
     .fifo_empty   (pix_fifo_empty),
     .fifo_data    (pix_fifo_read_data),
     .fifo_read    (pix_fifo_read),
@@ -204,7 +215,7 @@ module wc_core #(
   wc_lane u_lane0 (
     .clk             (core_clk),
     .rst_n           (core_rst_n),
-    .scan_en         (scan_en),
+    .scan_en         (scan_enable),
     .issue_valid     (issue_valid[0]),
     .issue_value     (issue_value[0]),
     .issue_x         (issue_x[0]),
@@ -228,7 +239,7 @@ module wc_core #(
   wc_lane u_lane1 (
     .clk             (core_clk),
     .rst_n           (core_rst_n),
-    .scan_en         (scan_en),
+    .scan_en         (scan_enable),
     .issue_valid     (issue_valid[1]),
     .issue_value     (issue_value[1]),
     .issue_x         (issue_x[1]),
@@ -253,7 +264,7 @@ module wc_core #(
     wc_lane u_lane2 (
       .clk             (core_clk),
       .rst_n           (core_rst_n),
-      .scan_en         (scan_en),
+      .scan_en         (scan_enable),
       .issue_valid     (issue_valid[2]),
       .issue_value     (issue_value[2]),
       .issue_x         (issue_x[2]),
@@ -279,7 +290,7 @@ module wc_core #(
     wc_lane u_lane3 (
       .clk             (core_clk),
       .rst_n           (core_rst_n),
-      .scan_en         (scan_en),
+      .scan_en         (scan_enable),
       .issue_valid     (issue_valid[3]),
       .issue_value     (issue_value[3]),
       .issue_x         (issue_x[3]),
@@ -326,7 +337,7 @@ module wc_core #(
     .WIDTH (16),
     .DEPTH (16)
   ) u_drop_fifo (
-    .scan_en          (scan_en),
+    .scan_en          (scan_enable),
     .write_clk        (core_clk),
     .write_rst_n      (core_rst_n),
     .write_enable     (packer_write),

@@ -101,13 +101,13 @@ reason = "slow level from the head driver into a two-flop synchronizer on head_c
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_pix_fifo.write_gray*", "u_core.u_pix_fifo.write_binary*", "u_core.u_drop_fifo.write_gray*", "u_core.u_drop_fifo.write_binary*"]
-reason = "Gray-coded write pointers into the reading domain; synthesis merges the top Gray bit with the equal top bit of the binary count"
+from = ["u_core.u_pix_fifo.write_gray", "u_core.u_drop_fifo.write_gray"]
+reason = "Gray-coded write pointers into the reading domain; the top Gray bit equals the top bit of the binary count, and synthesis keeps that register under its Gray name"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_pix_fifo.read_gray*", "u_core.u_pix_fifo.read_binary*", "u_core.u_drop_fifo.read_gray*", "u_core.u_drop_fifo.read_binary*"]
-reason = "Gray-coded read pointers back into the writing domain; synthesis merges the top Gray bit with the equal top bit of the binary count"
+from = ["u_core.u_pix_fifo.read_gray", "u_core.u_pix_fifo.read_binary[5]_reg", "u_core.u_drop_fifo.read_gray", "u_core.u_drop_fifo.read_binary[4]_reg"]
+reason = "Gray-coded read pointers back into the writing domain; the top Gray bit (5 of the pixel FIFO's count, 4 of the drop FIFO's) equals the top bit of the binary count, and synthesis keeps that register under its binary name"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -46,6 +46,13 @@ module woodchuck_tb;
   real head_period = 10.0;
   real watchdog_ns = 500_000.0;
 
+  // scan_en is ignored while test_mode is 0, so a run may hold it at 1
+  initial begin : scan_level
+    int unsigned level = 0;
+    void'($value$plusargs("scan_en=%d", level));
+    scan_en = level[0];
+  end
+
   // Failure log
   int failures = 0;
 

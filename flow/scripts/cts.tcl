@@ -128,6 +128,32 @@ if {[lsearch -exact $leaf_nets [$inverter_input getNet]] < 0} {
 }
 utl::info FLW 957 "drop_clk inverter on [[$inverter_input getNet] getName], output registers on [llength $leaf_nets] leaf nets."
 
+# Forwarded clock delay
+# The head driver samples drop_d at drop_clk rising, half a head_clk period
+# after the data leave, and its 3.5 ns setup and 1.0 ns hold must hold for any
+# board load from 1 to 10 pF on each pin and any head_clk high time from 4.8 to
+# 5.2 ns. With the inverter at the registers' depth, that window fell about
+# 1.8 ns early at slow, so setup failed by 1.4 ns while 2.2 ns of hold were
+# spare. Three delay cells ahead of the inverter (about 0.6 ns each at slow)
+# move drop_clk onto the middle of the window.
+set drop_delay_cells 3
+set drop_delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+set net [$inverter_input getNet]
+lassign [$inverter getLocation] inverter_x inverter_y
+$inverter_input disconnect
+for {set index 1} {$index <= $drop_delay_cells} {incr index} {
+  set cell [odb::dbInst_create $block $drop_delay_master "drop_clock_delay_$index"]
+  [$cell findITerm A] connect $net
+  set net [odb::dbNet_create $block "drop_clock_delayed_$index"]
+  $net setSigType CLOCK
+  [$cell findITerm X] connect $net
+  $cell setLocation [expr {$inverter_x - $index * [$drop_delay_master getWidth]}] \
+    [expr {$inverter_y - [$drop_delay_master getHeight]}]
+  $cell setPlacementStatus PLACED
+}
+$inverter_input connect $net
+global_connect
+
 # Pixel clock delay
 # In shift mode pix_d reaches the capture registers at time 0 on core_clk,
 # through the test mux, so hold needs more data delay than that insertion. In

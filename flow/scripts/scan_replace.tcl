@@ -2,25 +2,42 @@
 
 namespace eval ::scan {}
 
-# Net on the core side of an input pad
-proc ::scan::pad_net {block port} {
-  set bterm [$block findBTerm $port]
-  if { $bterm eq "NULL" } {
-    error "scan: port $port not found"
-  }
-  foreach iterm [[$bterm getNet] getITerms] {
-    if { [[[$iterm getInst] getMaster] getName] eq "sg13g2_IOPadIn" } {
-      return [[[$iterm getInst] findITerm p2c] getNet]
+# Qualified scan enable
+# The clock gates already take scan_en AND test_mode from the RTL's scan enable
+# cell, so the scan flops join that net. The raw scan_en pad net would let a
+# board level on scan_en switch the flops to their scan inputs in function.
+proc ::scan::enable_net {block} {
+  set nets {}
+  foreach inst [$block getInsts] {
+    if { [string match sg13g2_slgcp_* [[$inst getMaster] getName]] } {
+      lappend nets [[$inst findITerm SCE] getNet]
     }
   }
-  error "scan: no input pad on port $port"
+  set nets [lsort -unique $nets]
+  if { [llength $nets] != 1 } {
+    error "scan: the clock gates' SCE pins are on [llength $nets] nets, not one"
+  }
+  set net [lindex $nets 0]
+  if { $net eq "NULL" } {
+    error "scan: the clock gates' SCE pins are open"
+  }
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      lappend drivers [[$iterm getInst] getMaster]
+    }
+  }
+  if { [llength $drivers] != 1 || ![string match sg13g2_and2_* [[lindex $drivers 0] getName]] } {
+    error "scan: [$net getName] is not driven by the scan enable AND gate"
+  }
+  return $net
 }
 
 proc ::scan::replace_flops {} {
   set db [ord::get_db]
   set block [ord::get_db_block]
   set scan_master [$db findMaster sg13g2_sdfrbpq_1]
-  set scan_enable [::scan::pad_net $block scan_en]
+  set scan_enable [::scan::enable_net $block]
 
   # Only plain flops are expected: a latch or another register type would
   # leave a register off the chains, so it stops the flow here.
