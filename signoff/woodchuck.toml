@@ -79,8 +79,8 @@ reason = "slow level from the head driver into a two-flop synchronizer on head_c
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_pix_fifo.write_gray", "u_core.u_drop_fifo.write_gray"]
-reason = "Gray-coded write pointers into the reading domain; the top Gray bit equals the top bit of the binary count, and synthesis keeps that register under its Gray name"
+from = ["u_core.u_pix_fifo.write_gray", "u_core.u_pix_fifo.write_gray[5]_reg", "u_core.u_drop_fifo.write_gray", "u_core.u_drop_fifo.write_gray[4]_reg"]
+reason = "Gray-coded write pointers into the reading domain; the top Gray bit (5 of the pixel FIFO's count, 4 of the drop FIFO's) equals the top bit of the binary count, and synthesis keeps that register under its Gray instance name with the binary count's output net, so it is named by instance"
 
 [[crossing]]
 scheme = "synchroniser"
