@@ -705,10 +705,11 @@ Budgets
        5.2 ns) after the data leave. Any pin may carry 1 to 10 pF, over
        which the output pad's delay spreads by 1.67 ns, so ``drop_clk`` can
        reach the driver 1.67 ns earlier than the data for setup and the data
-       1.67 ns earlier than ``drop_clk`` for hold. That leaves a window of
-       about 1.0 ns after uncertainty and derates. Three delay cells ahead of
-       the ``drop_clk`` inverter (about 1.8 ns) place ``drop_clk`` in its
-       middle.
+       1.67 ns earlier than ``drop_clk`` for hold. With the pads' 5% derates
+       and the uncertainty, setup and hold at slow then add up to about
+       -0.8 ns (run r30: +0.153 and -0.953 ns), so the port meets the driver
+       at typical and fast but not at slow. Three delay cells ahead of the
+       ``drop_clk`` inverter (about 1.9 ns at slow) delay ``drop_clk``.
    * - crossings and asynchronous inputs
      - 8.0 ns maximum delay
 

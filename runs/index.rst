@@ -314,3 +314,15 @@ over the core.
      - 0
      - 0.667
      - `r29 <r29_release.rst>`_
+   * - r30
+     - Scan enable, drop port and crossing repair (5822193), make signoff
+       from a clean clone, new layout: both configurations FAIL (drop port
+       hold at slow; the change also setup, capacitance and area); clock
+       tree report fails at both
+     - +0.153
+     - 0
+     - -0.953
+     - 0
+     - 0
+     - 0.681
+     - `r30 <r30_release.rst>`_

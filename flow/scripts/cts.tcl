@@ -132,10 +132,10 @@ utl::info FLW 957 "drop_clk inverter on [[$inverter_input getNet] getName], outp
 # The head driver samples drop_d at drop_clk rising, half a head_clk period
 # after the data leave, and its 3.5 ns setup and 1.0 ns hold must hold for any
 # board load from 1 to 10 pF on each pin and any head_clk high time from 4.8 to
-# 5.2 ns. With the inverter at the registers' depth, that window fell about
-# 1.8 ns early at slow, so setup failed by 1.4 ns while 2.2 ns of hold were
-# spare. Three delay cells ahead of the inverter (about 0.6 ns each at slow)
-# move drop_clk onto the middle of the window.
+# 5.2 ns. With the inverter at the registers' depth, setup failed at slow
+# while hold had room. Three delay cells ahead of the inverter (about 0.6 ns
+# each at slow) delay drop_clk; on run r30 they left +0.15 ns of setup and
+# -0.95 ns of hold at slow, since no delay closes both there.
 set drop_delay_cells 3
 set drop_delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
 set net [$inverter_input getNet]

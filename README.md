@@ -11,6 +11,34 @@ overlap table). The chip is one flat level with an 80-pad ring.
 
 ## Status
 
+The RTL now qualifies `scan_en` by `test_mode` (one AND gate behind
+`wc_scan_enable` drives every clock gate's test enable and scan flop's SCE),
+the drop port is timed over any board load from 1 to 10 pF and a `head_clk`
+high time of 4.8 to 5.2 ns, with three delay cells ahead of the `drop_clk`
+inverter, and the FIFO pointer crossings name only the merged top register
+of each pointer. Run r30 (runs/r30_release.rst, `make signoff` of commit
+5822193) built this as a new layout, and neither configuration signs off:
+
+| item | frozen chip | error-bound change |
+|---|---|---|
+| sign-off | FAIL: slack | FAIL: slack, electrical, goals |
+| drop output budget over 1 to 10 pF, 48% to 52% `head_clk` | setup +0.153 ns, hold -0.953 ns at slow; met at typical and fast | the same |
+| setup at slow, functional | +0.153 ns | -1.009 ns (the change's SRAM inputs) |
+| standard-cell area (at most 690,000 um2) | 680,950 um2 | 704,239 um2 |
+| power at typical (at most 86.0 mW) | 84.97 mW | 85.67 mW |
+| `core_clk` insertion (at most 3.0 ns) | 4.079 ns | 4.094 ns |
+| DRC, LVS, equivalence, bench and gate simulation with `scan_en` at 1 | pass | pass |
+
+The drop port cannot meet the head driver at slow over that load range with
+the kit's 16 mA pads: the pads' delay spread and derates leave about -0.2 ns
+each way even with `drop_clk` centred (runs/r30_release.rst). The other
+misses come from the new placement's clock tree (the parser's table gates on
+long trunk hubs). Each miss stands in `signoff/pending`. Releases 1.1 and
+1.0 below were timed with 10 pF on every output and a 50% `head_clk` only,
+and have the `scan_en` fault.
+
+### Earlier releases
+
 Release 1.0 is made: one `make signoff` in a clean checkout of commit
 9945f4f (run r20, runs/r20_release.rst) rebuilt the frozen chip and the
 error-bound change, and gave `SIGNOFF OPEN woodchuck: 27 passed; open:
@@ -55,7 +83,7 @@ own checks as named):
 |---|---|---|---|---|
 | core clock at slow, with 5% OCV | 115 MHz (8.695 ns) | setup WNS +0.168 ns | +0.168 ns (the frozen chip's own path) | sign-off |
 | hold, every mode and corner | met | +0.071 ns (fast, shift and capture), +0.091 ns (fast, functional) | +0.063 ns (fast, shift and capture), +0.087 ns (fast, functional) | sign-off |
-| pixel input window, drop output budget | 1.0 to 4.0 ns in, 3.5 / 1.0 ns out | met | met | sign-off |
+| pixel input window, drop output budget | 1.0 to 4.0 ns in, 3.5 / 1.0 ns out | met with 10 pF on every output and a 50% `head_clk` only | the same | sign-off |
 | clock slew at the registers | 150 ps at typical | 127.49 ps | 127.51 ps | sign-off |
 | slew, capacitance and fanout limits | met | met (28 of 28) | met (28 of 28) | sign-off |
 | pixel input rate of the workload | at least 99 Mpixel/s | 99.9 Mpixel/s | 99.9 Mpixel/s | sign-off's bench, `test=workload` |
@@ -89,7 +117,8 @@ The ink team's change, a programmable bound on the error that each lane
 stores in its error line (register ERROR_BOUND at 0x10), is specified in
 the interface and the specification. Its RTL, model, testbench and cases
 are patches in `eco/` that `make bound-source` applies to a copy in
-`build/bound/src`; `git diff e2f5f93 -- rtl/` stays empty. The copy's bench
+`build/bound/src`. Since commit e2f5f93 the frozen RTL has changed only by
+the scan enable repair (commit 2f822ce). The copy's bench
 (12 runs), coverage and mutants pass in CI under `signoff/woodchuck_eco.toml`.
 
 The ECO on the database runs by make (`make bound-db`, part of `make
@@ -212,8 +241,9 @@ doc/.
 
 ## RTL freeze
 
-The RTL is frozen at commit e2f5f93, the last change being the pixel loop's
-per-candidate select. From here an RTL change needs a reason from a report, a
+The RTL was frozen at commit e2f5f93, the last change being the pixel loop's
+per-candidate select. Commit 2f822ce repaired it once since, for the scan
+enable (a failing bench run with `scan_en` at 1). From here an RTL change needs a reason from a report, a
 review or a failing test, and coverage runs in CI with the mutants.
 
 ## Using it
