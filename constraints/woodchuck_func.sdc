@@ -60,22 +60,29 @@ set_input_delay -clock pix_clk -min 1.0 $pixel_inputs
 # Drop output port
 # The head driver needs 3.5 ns setup and 1.0 ns hold at its pins, and each pin
 # may carry any board load from 1 to 10 pF, while every port is loaded with
-# 10 pF above. Over that range the output pad's rise delay spreads by the
-# figure below (kit Liberty of sg13g2_IOPadOut16mA at each corner), so setup
-# allows for a drop_clk that much earlier and hold for data that much earlier.
-# Hold also takes the 0.4 ns by which the low time of head_clk can be shorter
-# than the waveform's.
-set pad_spread [dict create slow 1.67 typical 1.10 fast 0.78]
+# 10 pF above. Over that range the output pad's delay spreads by the figures
+# below, for a rising and a falling pad (sg13g2_IOPadOut16mA in the kit's
+# Liberty of each corner, 1 pF against 10 pF, the same at every input slew).
+# The pads are timed at 10 pF with the early derate of 0.95 on the clock for
+# setup and on the data for hold, so a lighter pad is earlier by 0.95 times
+# its spread. Setup therefore allows for a drop_clk that is earlier by the
+# rise spread (the driver samples at drop_clk rising), and hold for data that
+# is earlier by the spread of its own edge. Hold also takes the 0.4 ns by
+# which the low time of head_clk can be shorter than the waveform's.
+set pad_rise_spread [dict create slow 1.665 typical 1.093 fast 0.777]
+set pad_fall_spread [dict create slow 1.476 typical 0.955 fast 0.683]
 set pad_corner slow
 if { [info exists ::SIGNOFF_ROLE] } {
   set pad_corner $::SIGNOFF_ROLE
 } elseif { [info exists ::env(SIGNOFF_ROLE)] } {
   set pad_corner $::env(SIGNOFF_ROLE)
 }
-set drop_spread [dict get $pad_spread $pad_corner]
+set rise_spread [expr {0.95 * [dict get $pad_rise_spread $pad_corner]}]
+set fall_spread [expr {0.95 * [dict get $pad_fall_spread $pad_corner]}]
 set drop_outputs [get_ports {drop_valid drop_d[*]}]
-set_output_delay -clock drop_clk -max [expr {3.5 + $drop_spread}] $drop_outputs
-set_output_delay -clock drop_clk -min [expr {-1.0 - $drop_spread - 0.4}] $drop_outputs
+set_output_delay -clock drop_clk -max [expr {3.5 + $rise_spread}] $drop_outputs
+set_output_delay -clock drop_clk -min -rise [expr {-1.0 - $rise_spread - 0.4}] $drop_outputs
+set_output_delay -clock drop_clk -min -fall [expr {-1.0 - $fall_spread - 0.4}] $drop_outputs
 
 # Chip reset
 # rst_n is asserted asynchronously and released through a two-flop reset

@@ -126,7 +126,8 @@ run records.
        controller's stop latency, and an overflow is fatal.
      - medium
      - The pixel FIFO has 32 words, ``host_pause`` rises at 16, and the host
-       may send at most 12 more words after it sees the flag.
+       may send at most 12 more words after it sees the flag, the word
+       taken at that edge included.
      - bench ``pause``
    * - S5
      - A register write between rows can act while the previous row's last
@@ -255,7 +256,8 @@ slack at slow) found no failing case. Rows C1 to C7 name run r23, the
 first release run of the plan, in their last column where they have not
 been covered again since; row C8 came from a reading of run r24's clock
 paths, and the rows that it changed name run r26; rows C9 and C10 came
-from a reading of run r27's clock paths and trials.
+from a reading of run r27's clock paths and trials, and row C11 from
+a reading of run r30's clock paths and trials.
 
 .. list-table::
    :header-rows: 1
@@ -388,3 +390,72 @@ from a reading of run r27's clock paths and trials.
        176 to 139; 46 or, with the 0.3 ns margin, 87 on the capture
        outputs; 1,229 delay cells in all before, 1,226 and 1,266 after).
      - trials t26 and t27, run r27
+   * - C11
+     - The gate feed's hubs were split south to north alone, so each hub
+       net ran across the whole core (1.2 to 1.7 mm, six loads). On run
+       r30's placement one such net's global route put a sink 0.84 ns after
+       its driver (0.43 ns on run r29's routes of the same net), and the
+       balance padded every other branch up to it: ``core_clk`` insertion
+       4.08 ns, about 860 more delay and hold cells.
+     - high
+     - The hub tree is built top down: at most eight feeds within 800 um
+       share a hub, a wider set is cut into four at the medians of its
+       widest sides (trials on run r30's placement, global routes before
+       padding: 3.65 ns as before, 3.32 ns with levels of compact groups,
+       3.38 ns with halving to 600 um, 3.15 ns with quarters to 800 um).
+     - trials hub600, hubtree and quad800 on run r30's placement; run r31
+
+Faults of Release 1.1
+---------------------
+
+Three faults were found in Release 1.1 (run r29) by reading the interface
+and the requirements against the RTL, the constraints and the sign-off
+configuration. Each was shown by a failing case; the repair is laid out and
+signed off as a new layout of both databases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - F1
+     - ``scan_en`` at 1 with ``test_mode`` at 0, which the interface allows
+       (the pad has no pull, and the level must not matter outside test),
+       opens every clock gate, and in the netlist selects every scan flop's
+       scan input: payload words of a table load are read as headers and
+       ``host_error`` rises (bench ``errors`` with ``+scan_en=1``: "errors
+       segment 1 (word 2): host_error 1, expected 0" on Release 1.1's RTL).
+     - high
+     - One AND gate (``wc_scan_enable``) makes ``scan_en`` and ``test_mode``
+       the one scan enable of every clock gate's test enable and, through
+       ``scan_replace.tcl``, of every scan flop's SCE; that script stops if
+       the net is not driven by the gate.
+     - bench ``errors`` with ``+scan_en=1`` on the RTL and in gate
+       simulation of both netlists, scan shift simulation; runs r30 on
+   * - F2
+     - The drop port was timed with 10 pF on every pin and a 50%
+       ``head_clk``. With ``drop_clk`` lighter than the data, its pad is
+       earlier by up to the pad's delay spread (1.67 ns rising from 1 to
+       10 pF at slow), and with a shorter high time the window shrinks; the
+       setup margin of +0.38 ns (run r29) is gone once ``drop_clk`` is about
+       2 pF lighter than the data.
+     - high
+     - The interface states a high time of 48% to 52%; the SDC draws 4.8 ns
+       and widens the output budgets by the pad's spread per edge and
+       corner and by the 0.4 ns of duty cycle; delay cells ahead of the
+       ``drop_clk`` inverter centre the port. At slow no delay meets both
+       setup and hold with the kit's 16 mA pads; the miss is listed in
+       ``signoff/pending``.
+     - sign-off timing of the drop port at every corner, runs r30 on
+   * - F3
+     - The FIFO pointer crossing entries allowed every bit of both binary
+       counts as a synchronizer source, so a lower binary bit wired to a
+       synchronizer, the classic FIFO fault, would pass.
+     - medium
+     - The entries name the Gray buses and only the top register of each
+       count that synthesis merges with the equal Gray bit, by instance.
+     - sign-off ``crossings`` (11 of 11), runs r30 on

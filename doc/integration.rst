@@ -15,7 +15,8 @@ The die is 2,540 um square and the core 1,814.4 um square, at
 pads of 80 um in 95 um slots, with bond pads of 70 x 70 um outside the pad
 cells. Inputs are ``sg13g2_IOPadIn`` and outputs ``sg13g2_IOPadOut16mA``. The
 16 mA output is the faster of the kit's drivers into the 10 pF board load
-(about 4.2 ns against 4.7 ns for the 30 mA cell at the slow corner).
+(about 4.2 ns against 5.1 ns for the 30 mA cell, rising, at the slow
+corner).
 
 .. list-table::
    :header-rows: 1

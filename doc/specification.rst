@@ -369,8 +369,12 @@ tree of their own that spans the whole core with leaves that serve gates
 800 um apart, which puts a gate's clock pin 1.6 to 1.9 ns after the edge and
 its registers up to a nanosecond behind the free registers. Instead, gates
 within 200 um of each other share a ``buf_8`` feed at their centre, at most
-eight to a feed, the feeds hang on ``buf_16`` hubs of at most eight, and the
-hubs on the root through a trunk with a ``buf_16`` every 600 um. Each SRAM
+eight to a feed, the feeds hang on a tree of ``buf_16`` hubs, and its top
+hub on the root through a trunk with a ``buf_16`` every 600 um. The hub tree
+is built top down: feeds that lie within 800 um (width plus height of their
+box), at most eight, share a hub at their centre; a wider set is cut into
+four at the medians of its widest sides, and a hub at the centre of the
+four parts drives their trees. Each SRAM
 gets a ``buf_4`` of its own beside its clock pin, fed the same way as a
 gate. The gate tree that the tree builder made is then removed.
 
@@ -703,13 +707,17 @@ Budgets
      - 3.5 ns setup and 1.0 ns hold at the head driver's pins, against
        ``drop_clk`` rising, which comes one ``head_clk`` high time (4.8 to
        5.2 ns) after the data leave. Any pin may carry 1 to 10 pF, over
-       which the output pad's delay spreads by 1.67 ns, so ``drop_clk`` can
-       reach the driver 1.67 ns earlier than the data for setup and the data
-       1.67 ns earlier than ``drop_clk`` for hold. With the pads' 5% derates
-       and the uncertainty, setup and hold at slow then add up to about
-       -0.8 ns (run r30: +0.153 and -0.953 ns), so the port meets the driver
-       at typical and fast but not at slow. Three delay cells ahead of the
-       ``drop_clk`` inverter (about 1.9 ns at slow) delay ``drop_clk``.
+       which the output pad's delay spreads by 1.67 ns rising and 1.48 ns
+       falling at slow (1.09 and 0.95 ns at typical, 0.78 and 0.68 ns at
+       fast), so ``drop_clk`` can reach the driver that much earlier than
+       the data for setup, and the data that much earlier than ``drop_clk``
+       for hold; the SDC widens the budgets by these spreads, per edge and
+       corner, at the early derate. With the pads' 5% derates and the
+       uncertainty, setup and hold at slow add up to about -0.45 ns, so the
+       port meets the driver at typical and fast but not at slow. Delay
+       cells ahead of the ``drop_clk`` inverter (two ``dlygate4sd3_1`` and
+       a ``dlygate4sd1_1``) centre ``drop_clk`` between setup and hold at
+       slow.
    * - crossings and asynchronous inputs
      - 8.0 ns maximum delay
 

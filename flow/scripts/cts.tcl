@@ -132,23 +132,28 @@ utl::info FLW 957 "drop_clk inverter on [[$inverter_input getNet] getName], outp
 # The head driver samples drop_d at drop_clk rising, half a head_clk period
 # after the data leave, and its 3.5 ns setup and 1.0 ns hold must hold for any
 # board load from 1 to 10 pF on each pin and any head_clk high time from 4.8 to
-# 5.2 ns. With the inverter at the registers' depth, setup failed at slow
-# while hold had room. Three delay cells ahead of the inverter (about 0.6 ns
-# each at slow) delay drop_clk; on run r30 they left +0.15 ns of setup and
-# -0.95 ns of hold at slow, since no delay closes both there.
-set drop_delay_cells 3
-set drop_delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+# 5.2 ns. At the slow corner no delay of drop_clk meets both, so the delay
+# cells ahead of the inverter centre drop_clk between them there, and leave
+# margin at typical and fast. On run r30's final database (three
+# dlygate4sd3_1, slow extraction, the per-edge budgets of the SDC) setup was
+# +0.24 ns and hold -0.69 ns at slow; with the third cell a dlygate4sd1_1, a
+# reading gave -0.13 and -0.27 ns at slow and +0.27 ns setup at typical.
+set drop_delay_masters {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1}
 set net [$inverter_input getNet]
 lassign [$inverter getLocation] inverter_x inverter_y
 $inverter_input disconnect
-for {set index 1} {$index <= $drop_delay_cells} {incr index} {
-  set cell [odb::dbInst_create $block $drop_delay_master "drop_clock_delay_$index"]
+set offset 0
+set index 0
+foreach name $drop_delay_masters {
+  incr index
+  set master [[ord::get_db] findMaster $name]
+  incr offset [$master getWidth]
+  set cell [odb::dbInst_create $block $master "drop_clock_delay_$index"]
   [$cell findITerm A] connect $net
   set net [odb::dbNet_create $block "drop_clock_delayed_$index"]
   $net setSigType CLOCK
   [$cell findITerm X] connect $net
-  $cell setLocation [expr {$inverter_x - $index * [$drop_delay_master getWidth]}] \
-    [expr {$inverter_y - [$drop_delay_master getHeight]}]
+  $cell setLocation [expr {$inverter_x - $offset}] [expr {$inverter_y - [$master getHeight]}]
   $cell setPlacementStatus PLACED
 }
 $inverter_input connect $net

@@ -8,10 +8,10 @@
 # registers, and the tree builder's latency balancer, on its own estimate,
 # inserts nothing (run r22, trials t1 to t5). Here, for core_clk and for
 # pix_clk:
-#   1. the gates are fed again, by a trunk of buf_16 from the root to a hub at
-#      the centre of the gate groups, and from the hub a buf_8 beside each
-#      group of at most eight gates; the tree builder's gate tree, left without
-#      loads, is removed;
+#   1. the gates are fed again: a buf_8 beside each group of at most eight
+#      gates, a tree of buf_16 hubs over those feeds that halves the spread
+#      at each level, and a trunk of buf_16 from the root to the top hub; the
+#      tree builder's gate tree, left without loads, is removed;
 #   2. every branch whose registers all arrive early is padded with buf_2 in
 #      front of its highest common point (a buffer's input or a gate's clock
 #      pin), one buffer a round with a new estimate after each, until its
@@ -28,6 +28,8 @@ set ::feed_radius 200.0
 set ::sram_lead 0.7
 set ::slow_stage 0.20
 set ::trunk_step 600.0
+set ::hub_span 800.0
+set ::hub_parts 4
 
 proc cb_arrival {iterm} {
   set value [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
@@ -199,8 +201,70 @@ proc cb_centroid {iterms} {
   return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
 }
 
-proc cb_south_first {a b} {
-  return [expr {[lindex [cb_center $a] 1] - [lindex [cb_center $b] 1]}]
+# Width and height in um of the bounding box of a list of pins
+proc cb_extent {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [cb_center $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [list [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]] \
+               [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]]
+}
+
+# A list of pins cut into up to count parts, each cut at the median of the
+# part's widest side
+proc cb_quarters {iterms count} {
+  if {$count <= 1 || [llength $iterms] <= 1} {
+    return [list $iterms]
+  }
+  lassign [cb_extent $iterms] width height
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set keyed {}
+  foreach iterm $iterms {
+    lappend keyed [list [lindex [cb_center $iterm] $axis] $iterm]
+  }
+  set sorted {}
+  foreach pair [lsort -integer -index 0 $keyed] {
+    lappend sorted [lindex $pair 1]
+  }
+  set half [expr {([llength $sorted] + 1) / 2}]
+  return [concat [cb_quarters [lrange $sorted 0 [expr {$half - 1}]] [expr {$count / 2}]] \
+                 [cb_quarters [lrange $sorted $half end] [expr {$count / 2}]]]
+}
+
+# Hub tree over a list of input pins, top down: a group of at most eight
+# pins whose bounding box, width plus height, is within hub_span gets one hub
+# at its centroid; a larger or wider group is cut into hub_parts parts at
+# the medians of their widest sides, each part gets a tree of its own (a
+# part of one pin is that pin), and a hub at their centroid drives them.
+# Every hub net thus runs to at most eight pins close together or to a few
+# subtrees in different directions, so that no sink hangs at the end of a
+# long chain. Hubs over the feeds split south to north alone gave hub nets of
+# 1.2 to 1.7 mm across the whole core with six loads each, and on the global
+# routes of run r30 one such net's sink came 0.84 ns after its driver,
+# against 0.43 ns on run r29's routes of the same net, which set the
+# insertion delay of both runs. Returns the top hub's input pin, and counts
+# the hubs in ::cb_hubs.
+proc cb_hub_tree {iterms} {
+  lassign [cb_extent $iterms] width height
+  if {[llength $iterms] <= 8 && $width + $height <= $::hub_span} {
+    set loads $iterms
+  } else {
+    set loads {}
+    foreach part [cb_quarters $iterms $::hub_parts] {
+      lappend loads [expr {[llength $part] == 1 ? [lindex $part 0] : [cb_hub_tree $part]}]
+    }
+  }
+  lassign [cb_centroid $loads] x y
+  set hub [cb_new_buffer $::hub_buffer $x $y]
+  incr ::cb_hubs
+  foreach input $loads {
+    $input connect [cb_out_net $hub]
+  }
+  return [$hub findITerm A]
 }
 
 proc cb_new_buffer {master x y} {
@@ -306,9 +370,9 @@ proc cb_balance {label root with_srams} {
 
   # 1. Gate feed
   # Gates within feed_radius of a group's first gate share a feed buffer, at
-  # most eight to a feed. The feeds hang on one hub buffer at their centre,
-  # and the hub on the root net through trunk buffers at most trunk_step
-  # apart, so each gate is reached through four to six buffers from the pad.
+  # most eight to a feed. The feeds hang on a tree of hub buffers
+  # (cb_hub_tree), and its top hub on the root net through trunk buffers at
+  # most trunk_step apart.
   lassign [cb_tree $root] nets gates registers
   set srams {}
   if {$with_srams} {
@@ -343,34 +407,10 @@ proc cb_balance {label root with_srams} {
     lappend feeds [$feed findITerm A]
   }
 
-  # Hubs over the feeds, at most eight loads each, split south to north
-  set level $feeds
-  set hubs 0
-  while {1} {
-    set parts [expr {int(ceil([llength $level] / 8.0))}]
-    set sorted [lsort -command cb_south_first $level]
-    set size [expr {int(ceil(double([llength $sorted]) / $parts))}]
-    set next {}
-    for {set first 0} {$first < [llength $sorted]} {incr first $size} {
-      set members [lrange $sorted $first [expr {$first + $size - 1}]]
-      lassign [cb_centroid $members] x y
-      if {$level ne $feeds} {
-        # A hub over hubs stands at the one nearest the root, so that the
-        # trunk does not run past the southern hubs and back.
-        lassign [cb_center [lindex $members 0]] x y
-      }
-      set hub [cb_new_buffer $::hub_buffer $x $y]
-      incr hubs
-      foreach input $members {
-        $input connect [cb_out_net $hub]
-      }
-      lappend next [$hub findITerm A]
-    }
-    set level $next
-    if {[llength $level] == 1} {
-      break
-    }
-  }
+  # Hubs over the feeds (cb_hub_tree)
+  set ::cb_hubs 0
+  set level [list [cb_hub_tree $feeds]]
+  set hubs $::cb_hubs
   lassign [cb_center [lindex $level 0]] hub_x hub_y
 
   # Trunk from the root's driver to the hub, along an L

@@ -14,7 +14,7 @@ overlap table). The chip is one flat level with an 80-pad ring.
 The RTL now qualifies `scan_en` by `test_mode` (one AND gate behind
 `wc_scan_enable` drives every clock gate's test enable and scan flop's SCE),
 the drop port is timed over any board load from 1 to 10 pF and a `head_clk`
-high time of 4.8 to 5.2 ns, with three delay cells ahead of the `drop_clk`
+high time of 4.8 to 5.2 ns, with delay cells ahead of the `drop_clk`
 inverter, and the FIFO pointer crossings name only the merged top register
 of each pointer. Run r30 (runs/r30_release.rst, `make signoff` of commit
 5822193) built this as a new layout, and neither configuration signs off:
