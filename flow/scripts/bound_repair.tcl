@@ -163,6 +163,68 @@ if {$pin_report ne ""} {
   set pin_lines [split [read $in] "\n"]
   close $in
 }
+# A frozen cell's output over its load limit. Where the change's cells load
+# the net, those loads move behind one new buffer at their centre, which the
+# frozen net drives. Where they don't, the change's routing has detoured the
+# frozen net (run r31: u_core.u_parser.low_word[7]_reg/Q at 302.4 fF against
+# 300 at the change's sign-off, a net of frozen cells beside the new
+# register), and the output then drives a new buffer beside it alone, which
+# drives the frozen net, as for a macro's output above. The frozen cells stay
+# as they are; pads and nets of ports are left alone.
+proc bound_load_buffer {iterm} {
+  upvar 1 block block round round new_cells new_cells new_nets new_nets pin_buffers pin_buffers
+  set inst [$iterm getInst]
+  set net [$iterm getNet]
+  if {![string match CORE* [[$inst getMaster] getType]] || [dict exists $new_cells [$inst getName]]
+      || $net eq "NULL" || [dict exists $new_nets [$net getName]] || [$net getSigType] ne "SIGNAL"
+      || [llength [$net getBTerms]] > 0} {
+    return
+  }
+  set loads {}
+  foreach load [$net getITerms] {
+    if {![$load isOutputSignal] && [dict exists $new_cells [[$load getInst] getName]]} {
+      lappend loads $load
+    }
+  }
+  set index 0
+  while {[$block findInst bound_load_${round}_$index] ne "NULL"} {
+    incr index
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] bound_load_${round}_$index]
+  set buffer_net [odb::dbNet_create $block bound_load_${round}_${index}_net]
+  if {[llength $loads] > 0} {
+    set sum_x 0
+    set sum_y 0
+    foreach load $loads {
+      lassign [$load getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+      $load disconnect
+      $load connect $buffer_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $buffer_net
+    $buffer setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+    set action "[llength $loads] new loads of [$net getName] moved behind"
+  } else {
+    lassign [$iterm getAvgXY] found x y
+    $iterm disconnect
+    $iterm connect $buffer_net
+    [$buffer findITerm A] connect $buffer_net
+    [$buffer findITerm X] connect $net
+    $buffer setLocation $x $y
+    set action "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] drives only"
+  }
+  $buffer setPlacementStatus PLACED
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  dict set new_cells [$buffer getName] 1
+  dict set new_nets [$buffer_net getName] 1
+  incr pin_buffers
+  bound_log "Frozen net over its load limit: $action [$buffer getName]."
+}
+
 set section ""
 foreach line $pin_lines {
   if {[regexp {^max (slew|capacitance|fanout)} $line -> kind]} {
@@ -174,12 +236,23 @@ foreach line $pin_lines {
   }
   set pin_name [lindex $line 0]
   set cut [string last / $pin_name]
-  set inst [$block findInst [string range $pin_name 0 [expr {$cut - 1}]]]
-  if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} {
+  set inst_name [string range $pin_name 0 [expr {$cut - 1}]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    # The database keeps the brackets of a flattened register's name escaped.
+    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
     continue
   }
   set iterm [$inst findITerm [string range $pin_name [expr {$cut + 1}] end]]
   if {$iterm eq "NULL"} {
+    continue
+  }
+  if {![[$inst getMaster] isBlock]} {
+    if {$section eq "capacitance" && [$iterm isOutputSignal]} {
+      bound_load_buffer $iterm
+    }
     continue
   }
   set output [$iterm isOutputSignal]
