@@ -74,10 +74,16 @@ The image controller may send at most 12 words after it sees ``host_pause``
 at 1, counted from its first rising ``pix_clk`` edge with the flag high, the
 word taken at that edge included. The head driver samples ``drop_d`` and
 ``drop_valid`` on the rising edge of ``drop_clk`` and needs 3.5 ns of setup
-and 1.0 ns of hold there. This holds for any board load from 1 to 10 pF on
-each of these pins, in any mix, when ``head_clk`` is high for 4.8 to 5.2 ns
-of its period. The output pads' Liberty tables start at 1 pF, so lighter
-loads are not timed.
+and 1.0 ns of hold there. At the typical and fast corners this holds for
+any board load from 1 to 10 pF on each of these pins, in any mix, when
+``head_clk`` is high for 4.8 to 5.2 ns of its period. At the slow corner
+(1.08 V, 125 C) setup holds for any mix (0.03 ns to spare), but hold does
+not: with ``drop_clk`` at 10 pF, a data pin at 1 pF and ``head_clk`` high
+for 5.2 ns it misses by up to 0.30 ns (run r31). By the kit's tables the
+falling output's delay grows by about 0.16 ns per pF at slow, so hold is
+met there while ``drop_clk`` carries no more than about 7 pF more than each
+data pin. The output pads' Liberty tables start at 1 pF, so lighter loads
+are not timed.
 
 Error-bound revision
 --------------------

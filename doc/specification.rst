@@ -713,8 +713,9 @@ Budgets
        the data for setup, and the data that much earlier than ``drop_clk``
        for hold; the SDC widens the budgets by these spreads, per edge and
        corner, at the early derate. With the pads' 5% derates and the
-       uncertainty, setup and hold at slow add up to about -0.45 ns, so the
-       port meets the driver at typical and fast but not at slow. Delay
+       uncertainty, setup and hold at slow add up to about -0.3 ns (run r31:
+       +0.026 and -0.302 ns), so the port meets the driver at typical and
+       fast but not at slow. Delay
        cells ahead of the ``drop_clk`` inverter (two ``dlygate4sd3_1`` and
        a ``dlygate4sd1_1``) centre ``drop_clk`` between setup and hold at
        slow.

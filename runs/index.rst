@@ -326,3 +326,17 @@ over the core.
      - 0
      - 0.681
      - `r30 <r30_release.rst>`_
+   * - r31
+     - Top-down gate feed and centred drop port (93cd1c1), make signoff
+       from a clean clone, new layout: frozen chip OPEN on the routing tool
+       row and the drop port hold at slow (listed); the change failed one
+       capacitance pin, and rebuilt with the repair of e566ecd on this
+       run's frozen database it is OPEN on the same two rows; clock tree
+       reports pass at both
+     - +0.026
+     - 0
+     - -0.302
+     - 0
+     - 0
+     - 0.664
+     - `r31 <r31_release.rst>`_

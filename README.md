@@ -7,35 +7,44 @@ pixel at 115 MHz, and the codes leave on a 16-bit port to the printhead
 driver. Each lane sits against its three SRAMs (error line, decision line and
 overlap table). The chip is one flat level with an 80-pad ring.
 
-![routed chip](runs/r28_route.png)
+![routed chip](runs/r31_route.png)
 
 ## Status
 
-The RTL now qualifies `scan_en` by `test_mode` (one AND gate behind
+The RTL qualifies `scan_en` by `test_mode` (one AND gate behind
 `wc_scan_enable` drives every clock gate's test enable and scan flop's SCE),
-the drop port is timed over any board load from 1 to 10 pF and a `head_clk`
-high time of 4.8 to 5.2 ns, with delay cells ahead of the `drop_clk`
-inverter, and the FIFO pointer crossings name only the merged top register
-of each pointer. Run r30 (runs/r30_release.rst, `make signoff` of commit
-5822193) built this as a new layout, and neither configuration signs off:
+the drop port is timed over any board load from 1 to 10 pF on each pin and
+a `head_clk` high time of 4.8 to 5.2 ns, with output budgets per edge and
+corner and delay cells that centre `drop_clk` at slow, and the FIFO pointer
+crossings name only the merged top register of each pointer. The gate feed
+of the clock trees is a top-down hub tree (specification, Clock trees). Run
+r31 (runs/r31_release.rst) built this as a new layout: `make signoff` of
+commit 93cd1c1 for the frozen chip, and the error-bound change rebuilt on
+that run's frozen database with the repair of commit e566ecd. `make
+signoff` of the current commit runs both builds from those same inputs (not
+run as one command at this commit). The first layout of the
+repair, run r30 (runs/r30_release.rst), failed at both configurations
+behind a 4.08 ns `core_clk` tree (design review, row C11).
 
 | item | frozen chip | error-bound change |
 |---|---|---|
-| sign-off | FAIL: slack | FAIL: slack, electrical, goals |
-| drop output budget over 1 to 10 pF, 48% to 52% `head_clk` | setup +0.153 ns, hold -0.953 ns at slow; met at typical and fast | the same |
-| setup at slow, functional | +0.153 ns | -1.009 ns (the change's SRAM inputs) |
-| standard-cell area (at most 690,000 um2) | 680,950 um2 | 704,239 um2 |
-| power at typical (at most 86.0 mW) | 84.97 mW | 85.67 mW |
-| `core_clk` insertion (at most 3.0 ns) | 4.079 ns | 4.094 ns |
+| sign-off | OPEN: routing `tool:` row, drop port hold at slow | OPEN: the same two |
+| drop output budget over 1 to 10 pF, 48% to 52% `head_clk` | setup +0.026 ns, hold -0.302 ns at slow; met at typical (+0.363 / +1.002 ns) and fast (+0.546 / +1.765 ns) | setup +0.029 ns, hold -0.304 ns at slow; met at typical (+0.364 / +1.002 ns) and fast (+0.546 / +1.765 ns) |
+| setup at slow, registers and SRAMs | +0.535 ns | +0.153 ns |
+| hold elsewhere, every mode and corner | +0.052 ns | +0.052 ns |
+| standard-cell area (at most 690,000 um2) | 664,361 um2 | 687,235 um2 |
+| power at typical (at most 86.0 mW) | 84.30 mW | 84.91 mW |
+| `core_clk` insertion (at most 3.0 ns), skew over all registers (0.5 ns) | 2.894 ns, 0.230 ns | 2.919 ns, 0.247 ns |
 | DRC, LVS, equivalence, bench and gate simulation with `scan_en` at 1 | pass | pass |
+| own checks (scan shift, four-state, current density, pad current, utilization, floorplan, clock tree report) and hand-off | pass | pass |
 
 The drop port cannot meet the head driver at slow over that load range with
-the kit's 16 mA pads: the pads' delay spread and derates leave about -0.2 ns
-each way even with `drop_clk` centred (runs/r30_release.rst). The other
-misses come from the new placement's clock tree (the parser's table gates on
-long trunk hubs). Each miss stands in `signoff/pending`. Releases 1.1 and
-1.0 below were timed with 10 pF on every output and a 50% `head_clk` only,
-and have the `scan_en` fault.
+the kit's 16 mA pads: the pads' delay spread over 1 to 10 pF (1.67 ns
+rising, 1.48 ns falling at slow) and the 5% derates leave no window there,
+so `drop_clk` is centred and hold misses by 0.30 ns (the integration notes
+give the load mixes that meet it). The miss stands in `signoff/pending` at
+both configurations. Releases 1.1 and 1.0 below were timed with 10 pF on
+every output and a 50% `head_clk` only, and have the `scan_en` fault.
 
 ### Earlier releases
 
