@@ -21,7 +21,8 @@ CHECKS_FROZEN_ODB            ?=
 
 .PHONY: scan-sim four-state current-density pad-current utilization floorplan-final bound-checks \
         checks-self-test self-test-scan-cut self-test-scan-swap self-test-four-state \
-        self-test-current-density self-test-pad-current self-test-utilization self-test-frozen-macro
+        self-test-current-density self-test-pad-current self-test-utilization self-test-frozen-macro \
+        self-test-recommended
 
 scan-sim:
 	scripts/scan_shift_sim.sh --work=$(CHECKS_DIR)/scan $(CHECKS_SCAN_NETLIST)
@@ -93,7 +94,7 @@ endef
 
 checks-self-test: self-test-scan-cut self-test-scan-swap self-test-four-state \
                   self-test-current-density self-test-pad-current self-test-utilization \
-                  self-test-frozen-macro
+                  self-test-frozen-macro self-test-recommended
 
 self-test-scan-cut:
 	$(call expect_failure,$@,scripts/scan_shift_sim.sh --self-test=cut,^SCAN FAIL)
@@ -123,3 +124,9 @@ CHECKS_PLACED = build/flow/results/ihp-sg13g2/woodchuck/base/3_place.odb
 
 self-test-frozen-macro:
 	$(call expect_failure,$@,CHECK_FROZEN_ODB=$(CHECKS_PLACED) CHECK_CASE=tests/cases/macro_moved.def $(CHECKS_OPENROAD) -exit -no_init scripts/check_floorplan.tcl,^FAIL frozen_macros: .*u_lane0/u_sram_d.u_macro)
+
+# The deck of the kit's recommended rules that sign-off runs (decks.own), on
+# a drawn case of the power ring's former spacing faults beside conforming
+# lines
+self-test-recommended:
+	$(call expect_failure,$@,$(CHECKS_PYTHON) scripts/recommended_drc.py --self-test --work $(CHECKS_DIR)/recommended/self_test,^RECOMMENDED FAIL: .* of TM2.bR in recommended_case)

@@ -140,3 +140,8 @@ reason = "sg13g2_IOPadOut16mA drives the specification's 10 pF board load, beyon
 [power]
 sources.VDD = [["TopMetal2", 1294.33, 2255.5], ["TopMetal2", 724.33, 284.5], ["TopMetal2", 1104.33, 284.5], ["TopMetal2", 2054.33, 284.5], ["TopMetal2", 284.5, 1230.88]]
 sources.VSS = [["TopMetal1", 1433.31, 2237], ["TopMetal1", 864.81, 303], ["TopMetal1", 1290.47, 303], ["TopMetal1", 2186.38, 303], ["TopMetal2", 303, 1319.52]]
+
+# The kit's recommended TopMetal2 spacing (TM2.bR), which the kit's deck
+# misses on this die when run flat (signoff/rules/recommended.drc)
+[decks]
+own = ["signoff/rules/recommended.drc"]

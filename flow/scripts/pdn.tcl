@@ -18,8 +18,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # straps every 75.6 um and a 10 um ring, and 1.2% with this grid.
 define_pdn_grid -name core -voltage_domains CORE
 
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 15.0 -spacings 2.0 \
-  -core_offsets 4.5 -connect_to_pads
+# Ring: TopMetal1 edges on the west and east, 15 um wide, 2 um apart and
+# 4.5 um off the core; TopMetal2 edges on the south and north, 13 um wide,
+# 5 um apart and 5.5 um off the core, so that both reach as far out as the
+# TopMetal1 edges. The kit recommends 5.0 um between TopMetal2 lines over
+# 5.0 um wide that run side by side for more than 50 um (TM2.bR): the two
+# ring edges do so along each whole side, and the core's last TopMetal2 strap
+# runs beside the north edge, 5.8 um from it. TopMetal1 has no such rule. The lists
+# give TopMetal1's value first, and the offsets as left, bottom, right, top.
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths {15.0 13.0} -spacings {2.0 5.0} \
+  -core_offsets {4.5 5.5 4.5 5.5} -connect_to_pads
 
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 37.8 -offset 13.6 -extend_to_core_ring
