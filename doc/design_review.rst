@@ -411,7 +411,9 @@ Faults of Release 1.1
 Three faults were found in Release 1.1 (run r29) by reading the interface
 and the requirements against the RTL, the constraints and the sign-off
 configuration. Each was shown by a failing case; the repair is laid out and
-signed off as a new layout of both databases.
+signed off as a new layout of both databases. A fourth, F4, lay in the power
+ring of every layout up to run r31: the kit's recommended rule TM2.bR marks
+it in run r31's GDS, where sign-off's run of the kit's deck found nothing.
 
 .. list-table::
    :header-rows: 1
@@ -459,3 +461,20 @@ signed off as a new layout of both databases.
      - The entries name the Gray buses and only the top register of each
        count that synthesis merges with the equal Gray bit, by instance.
      - sign-off ``crossings`` (11 of 11), runs r30 on
+   * - F4
+     - The ring's TopMetal2 edges on the south and north, 15 um wide, ran
+       2 um apart over 1,887 um, and the core's last TopMetal2 strap (10 um)
+       ran 4.8 um below the north edge over 1,781 um, under the kit's
+       recommended 5.0 um between wide TopMetal2 lines (TM2.bR): three
+       markers at (1270.08, 342.38), (1270.08, 2197.78) and (1283.68,
+       2179.38) um in run r31's GDS. The kit's deck, run flat as sign-off
+       runs it on this die, lets a wide line's edge shield itself and marks
+       none of them.
+     - medium
+     - The TopMetal2 ring edges are 13 um wide, 5 um apart and 5.5 um off
+       the core (5.8 um from the last strap), reaching as far out as the
+       TopMetal1 edges, which keep 15 um, 2 um and 4.5 um; Metal1 to TopVia1
+       of the grid are unchanged. Sign-off runs the project's form of the
+       rule, without shielding (``signoff/rules/recommended.drc``).
+     - sign-off ``drc`` item ``own/recommended`` on both GDS files, ``make
+       self-test-recommended``; run r32

@@ -128,6 +128,11 @@ apply to the whole die:
   its I/O cell (Pad.fR on Metal2 to TopMetal2). Sign-off treats the kit's
   pad cells and SRAMs as black boxes and does not count them: 950 such
   markers in run r09.
+* The kit's deck checks the recommended TopMetal2 spacing TM2.bR as a
+  separation between TopMetal2 and its own wide part; run flat, an edge of
+  a wide line shields itself and the rule marks nothing between two wide
+  lines. Sign-off runs the project's form of the rule, without shielding,
+  on both GDS files (``signoff/rules/recommended.drc``).
 * The kit's SRAM timing has no -40 C view, so the fast corner pairs the
   standard cells and pads at -40 C with the SRAMs at -55 C, as the
   specification's corner table gives.

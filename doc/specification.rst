@@ -627,7 +627,12 @@ row boundary.
 Power
 -----
 
-The core ring is on TopMetal1 and TopMetal2. TopMetal1 straps run north to
+The core ring is on TopMetal1 and TopMetal2: its west and east edges on
+TopMetal1, 15 um wide, 2 um apart and 4.5 um off the core, and its south
+and north edges on TopMetal2, 13 um wide, 5 um apart and 5.5 um off the
+core, so that no two wide TopMetal2 lines that run side by side stand
+closer than the kit's recommended 5.0 um (TM2.bR); the core's last
+TopMetal2 strap is 5.8 um from the north edge. TopMetal1 straps run north to
 south and join the Metal1 rails by via stacks. TopMetal2 straps run east to
 west and join TopMetal1 only, because a TopVia2 stack cannot land on a 0.44 um
 rail that runs parallel to it. Over each SRAM, TopMetal1 straps lie on the

@@ -99,8 +99,8 @@ Own checks
 ----------
 
 The scan chains, the four-state behaviour after reset, the supply current
-density, the pad straps' current and the utilization are checked by the
-project's own scripts,
+density, the pad straps' current, the utilization and the kit's recommended
+TopMetal2 spacing are checked by the project's own scripts,
 because sign-off does not make those checks.
 Each is seen to fail on a bad input in ``make checks-self-test`` or
 ``make check-bad-case``:
@@ -138,6 +138,20 @@ Each is seen to fail on a bad input in ``make checks-self-test`` or
   path of each mode and corner and the IR drop of each rail, read from a
   sign-off output and checked against its figures; bad input: an output
   without the capture mode (``make reports-bad-case``).
+* ``signoff/rules/recommended.drc``: the kit's recommended TopMetal2
+  spacing TM2.bR (5.0 um between lines, one of them over 5.0 um wide, that
+  run side by side for more than 50 um), which sign-off runs inside its
+  ``drc`` check on each sealed GDS (``decks.own``, items
+  ``own/recommended/...``). The kit's deck holds the same rule, but run
+  flat, as sign-off runs it on this die, a wide line's edge shields itself
+  and two wide lines 2 um apart give no marker; the project's form checks
+  without shielding. ``scripts/recommended_drc.py`` runs it outside
+  sign-off. Bad input (``make self-test-recommended``): two 13 um lines
+  2.0 um apart over 1,000 um and a 10 um line 4.8 um from a 13 um line over
+  800 um, the power ring's former faults, both of which must be marked,
+  beside the same lines 5.0 and 5.8 um apart and two 20 um lines 3.0 um
+  apart over 45 um, none of which may be. The shielded form marks neither
+  fault.
 * ``make pads-check``: the pad list and bond diagram written again from each
   final database and compared byte for byte with ``doc/``; bad input: two
   drop pads exchanged (``make pads-check-bad-case``).

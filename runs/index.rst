@@ -340,3 +340,16 @@ over the core.
      - 0
      - 0.664
      - `r31 <r31_release.rst>`_
+   * - r32
+     - Power ring clear of the kit's TM2.bR (62fadc7), make signoff from a
+       clean clone: the same placement, trees and routes as run r31; both
+       configurations OPEN on the routing tool row and the drop port hold
+       at slow (listed); sign-off's own TM2.bR deck finds no marker at
+       either
+     - +0.026
+     - 0
+     - -0.302
+     - 0
+     - 0
+     - 0.664
+     - `r32 <r32_release.rst>`_

@@ -17,14 +17,17 @@ the drop port is timed over any board load from 1 to 10 pF on each pin and
 a `head_clk` high time of 4.8 to 5.2 ns, with output budgets per edge and
 corner and delay cells that centre `drop_clk` at slow, and the FIFO pointer
 crossings name only the merged top register of each pointer. The gate feed
-of the clock trees is a top-down hub tree (specification, Clock trees). Run
-r31 (runs/r31_release.rst) built this as a new layout: `make signoff` of
-commit 93cd1c1 for the frozen chip, and the error-bound change rebuilt on
-that run's frozen database with the repair of commit e566ecd. `make
-signoff` of the current commit runs both builds from those same inputs (not
-run as one command at this commit). The first layout of the
-repair, run r30 (runs/r30_release.rst), failed at both configurations
-behind a 4.08 ns `core_clk` tree (design review, row C11).
+of the clock trees is a top-down hub tree (specification, Clock trees). The
+power ring's TopMetal2 edges stand 5 um apart, and sign-off's `drc` check
+runs the project's form of the kit's recommended TopMetal2 spacing TM2.bR
+(`signoff/rules/recommended.drc`), which the kit's deck, run flat, does not
+mark between wide lines (design review, row F4). Run r32
+(runs/r32_release.rst) is `make signoff` of commit 62fadc7 in a clean
+clone: it built both configurations, the error-bound change with the repair
+of commit e566ecd, and its placement, trees and routes repeat run r31's
+(runs/r31_release.rst), the first layout of this repair. Run r30
+(runs/r30_release.rst) failed at both configurations behind a 4.08 ns
+`core_clk` tree (design review, row C11).
 
 | item | frozen chip | error-bound change |
 |---|---|---|
@@ -36,6 +39,7 @@ behind a 4.08 ns `core_clk` tree (design review, row C11).
 | power at typical (at most 86.0 mW) | 84.30 mW | 84.91 mW |
 | `core_clk` insertion (at most 3.0 ns), skew over all registers (0.5 ns) | 2.894 ns, 0.230 ns | 2.919 ns, 0.247 ns |
 | DRC, LVS, equivalence, bench and gate simulation with `scan_en` at 1 | pass | pass |
+| the kit's TM2.bR (`own/recommended` in sign-off's `drc`) | no marker | no marker |
 | own checks (scan shift, four-state, current density, pad current, utilization, floorplan, clock tree report) and hand-off | pass | pass |
 
 The drop port cannot meet the head driver at slow over that load range with
@@ -43,7 +47,9 @@ the kit's 16 mA pads: the pads' delay spread over 1 to 10 pF (1.67 ns
 rising, 1.48 ns falling at slow) and the 5% derates leave no window there,
 so `drop_clk` is centred and hold misses by 0.30 ns (the integration notes
 give the load mixes that meet it). The miss stands in `signoff/pending` at
-both configurations. Releases 1.1 and 1.0 below were timed with 10 pF on
+both configurations. The figures of the table are run r32's; run r31 gave
+the same but for static IR drop (run r32: 0.225% VDD and 0.183% VSS at the
+frozen chip, 0.228% and 0.185% at the change). Releases 1.1 and 1.0 below were timed with 10 pF on
 every output and a 50% `head_clk` only, and have the `scan_en` fault.
 
 ### Earlier releases
